@@ -105,9 +105,10 @@ endef
 
 # Settings of the ECO sessions
 # Repair aims at zero slack, or at the base layout's own slack where that is lower, since a margin would pad
-# paths that the ECO leaves alone.
-eco_settings_llc_tag := ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0
-eco_settings_llc_slice := ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0
+# paths that the ECO leaves alone. The hold margin lies just under zero, because hold repair at a margin of zero
+# still pads every endpoint that meets hold narrowly, and those are the base layout's.
+eco_settings_llc_tag := ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=-0.1
+eco_settings_llc_slice := ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=-0.1
 
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level))))
 
@@ -122,7 +123,7 @@ eco:
 
 # Sign-off of the ECO revision
 $(addprefix signoff-,$(addsuffix _eco,$(ECO_LEVELS))): signoff-%_eco:
-	$(SIGNOFF) run signoff/$*_eco.toml -j $(THREADS) $(if $(filter $*,$(PARTITIONS)),-D build=$(BUILD))
+	$(SIGNOFF) run signoff/$*_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) $(if $(filter $*,$(PARTITIONS)),-D build=$(BUILD))
 
 # Floorplan, channel and SLVT targets on the ECO layouts, with every macro where the base layout has it
 $(addprefix final-check-,$(addsuffix _eco,$(ECO_LEVELS))): final-check-%_eco:

@@ -117,11 +117,17 @@ global_route -start_incremental
 set patched_limits [limit_violations]
 puts [format "eco: patched layout gives setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" \
   [worst_slack -max] [worst_slack -min] $patched_limits]
+
+# Hold the nets that the change does not reach
+# Design repair would otherwise rework nets all over the base layout that meet every limit.
+set held [hold_base_nets $new_cells]
+puts "eco: $held nets of the base layout held through repair"
 if {$patched_limits > $base_limits} {
   repair_design
 }
 repair_timing -setup -setup_margin [expr {min($::env(ECO_SETUP_MARGIN), $base_setup)}]
 repair_timing -hold -hold_margin [expr {min($::env(ECO_HOLD_MARGIN), $base_hold)}]
+release_base_nets
 set resized [unlock_resized $base_cells]
 puts "eco: $resized base cells resized by repair"
 detailed_placement

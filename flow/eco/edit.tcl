@@ -8,6 +8,33 @@ proc limit_violations {} {
   expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
 }
 
+# Nets of the base layout that no new cell touches, held as don't-touch through repair
+proc hold_base_nets {cells} {
+  set touched [dict create]
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set touched $net 1
+      }
+    }
+  }
+  set ::held_nets {}
+  foreach net [$::block getNets] {
+    if {![dict exists $touched $net] && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend ::held_nets $net
+    }
+  }
+  return [llength $::held_nets]
+}
+
+proc release_base_nets {} {
+  foreach net $::held_nets {
+    $net setDoNotTouch 0
+  }
+}
+
 # Master, place and orientation of a cell
 proc cell_state {inst} {
   list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
@@ -99,7 +126,10 @@ proc place_near {cells} {
   set core [$::block getCoreArea]
   set fallback [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
   set placed {}
-  for {set pass 0} {$pass < 3} {incr pass} {
+  # Place a cell once something that it connects to has a place, and the rest at the core's centre at the end
+  # New flops read and drive only new logic at first, so the cells settle over several passes.
+  set passes 10
+  for {set pass 0} {$pass < $passes} {incr pass} {
     foreach inst $cells {
       set xs {}
       set ys {}
@@ -120,8 +150,10 @@ proc place_near {cells} {
       if {[llength $xs]} {
         set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
         set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-      } else {
+      } elseif {$pass == $passes - 1 && ![dict exists $placed $inst]} {
         lassign $fallback x y
+      } else {
+        continue
       }
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
