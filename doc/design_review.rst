@@ -186,12 +186,12 @@ scheduler, the tag pipeline and the fill sequencing, with a scheduler-only simul
      - Bench run ``ordering``, case reset in mid-count (count 3 at the reset). Scheduler bench run ``reset``, whose cover line ``make eco-cross`` requires.
    * - Fills of several banks can never wait together: each fill's PROBE waits for every queue to empty. The round robin among flagged fills and a count held under another bank's flag cannot be reached.
      - medium
-     - The specification says that at most one fill waits, and why. A count and flag per bank are kept so that the rule holds if the fill sequencing changes, with the assertion ``$onehot0(fill_request)``.
+     - The specification says that at most one fill waits, and why. A count per bank is kept so that the rule holds if the fill sequencing changes, with the assertion ``$onehot0(fill_request)``. In the revision as built, two fills that lose an eighth cycle together would hold each other's banks for one cycle.
      - The assertion ``one_fill`` in every run of the ECO RTL, seen to fail on two FILLs in ``make eco-assertions``.
    * - The select ``fill_request & fill_urgent`` puts the late ``fill_request`` into the request select, on the top's path from the operation port to ``cmd_set[1]`` with 98.7 ps of slack, and adds two to three stages.
      - medium
-     - The flag alone selects, since a flag implies its fill request, and the plan gives a slack estimate for the one added stage.
-     - Assertion ``flag_requests`` in every run of the ECO RTL, seen to fail on a flag kept after the grant in ``make eco-assertions``. The ECO top's sign-off slack on this path against 98.7 ps.
+     - The flag alone selected in the reviewed plan. The revision as built has no flag: the eighth loss holds the other banks' timers for one cycle, so the request select, the round robin and the grant keep their base form and depth.
+     - Assertions ``ninth_cycle`` and ``count_clears`` in every run of the ECO RTL, seen to fail on a scheduler that never holds the banks and on a count kept after the grant in ``make eco-assertions``. The ECO top's sign-off slack.
    * - The ECO stage released the locks after placing the new cells, so repair could move any neighbour, and the moved count was not bounded.
      - low
      - Unchanged cells stay locked through repair, only cells being resized are unlocked, and moved cells are reported after repair.

@@ -49,54 +49,63 @@ Change b: fill priority
 
 The change is in ``llc_scheduler``. In the base revision the request vector is the hit requests whenever any bank
 offers a hit operation, else the fill requests, and a round robin picks one bank. Revision ECO gives each bank a
-3-bit count of the cycles in which its fill lost to hits, and a priority flag that is set on the eighth. A flagged
-fill goes ahead of every hit:
+3-bit count of the cycles in which its fill lost to hits. A fill that loses an eighth cycle holds every other free
+bank busy for the next cycle, through the banks' own busy timers, so that no hit can request in that cycle and the
+fill wins it:
 
 .. code-block:: systemverilog
 
-   assign base_request = (hit_request != 4'b0000) ? hit_request : fill_request;
-   assign request = (fill_urgent != 4'b0000) ? fill_urgent : base_request;
-
    for (genvar b = 0; b < BANKS; b++) begin : gen_fill_wait
      assign fill_beaten[b] = fill_request[b] && !grant[b] && (hit_request != 4'b0000);
+     assign fill_eighth[b] = fill_beaten[b] && (fill_lost[b] == 3'd7);
+     assign hold_bank[b] = (fill_eighth & ~(4'b0001 << b)) != 4'b0000;
 
      always_ff @(posedge clk) begin
        if (!rst_n || !fill_request[b] || grant[b]) begin
          fill_lost[b] <= 3'd0;
-         fill_urgent[b] <= 1'b0;
-       end else if (fill_beaten[b] && (fill_urgent == 4'b0000)) begin
-         if (fill_lost[b] == 3'd7) begin
-           fill_urgent[b] <= 1'b1;
-         end else begin
-           fill_lost[b] <= fill_lost[b] + 3'd1;
-         end
+       end else if (fill_beaten[b] && (fill_lost[b] != 3'd7)) begin
+         fill_lost[b] <= fill_lost[b] + 3'd1;
        end
      end
    end
 
-The flag alone selects, because a flag implies its fill request. The flag is set only in a cycle in which the fill
-requests and is not granted. From then on the bank stays free, the queue head stays (nothing is popped), no PROBE can
-issue (the queue is not empty) and the pool slot of a write miss's fill stays ready, so the fill requests until it
-is granted. The select therefore comes from a flop early in the cycle, and the late ``fill_request`` stays out of it.
-The round robin, the grant and everything behind it are unchanged. The new registers are ``fill_lost[0..3][2:0]``
-and ``fill_urgent[0..3]``, 16 flops. A 3-bit count alone holds eight states, and the rule needs nine (no loss, and
-one to eight losses), so the flag is the ninth.
+   // in each bank's busy timer, after the base revision's cases
+   end else if (hold_bank[b]) begin
+     timer[b] <= 2'd1;
+   end
+
+A held bank offers no request for one cycle, exactly as after a single-cycle operation, and its queue, its head
+and the operation port keep their state. The request select, the round robin and the grant are the base
+revision's, so the change reaches the base logic only at the timers' inputs. The count stops at seven, and the
+eighth loss is the cycle in which the hold is set, so three bits give the nine states that the rule needs (no loss,
+one to eight losses). The new registers are ``fill_lost[0..3][2:0]``, 12 flops.
+
+The fill still requests in the ninth cycle. Its bank was not granted, so its timer stays at zero, the queue head
+stays (nothing is popped), no PROBE can issue (the queue is not empty) and the pool slot of a write miss's fill
+stays ready. Every other bank is busy in that cycle, by the hold or by the operation that it was granted in the
+eighth, so the fill is the only request and the round robin grants it.
+
+The requests and the grant that the count reads are kept wires (the ``keep`` attribute) in the patched RTL.
+Synthesis then builds the count and the hold from them, and the ECO stage takes them from the base layout's own
+nets, which it finds by their function. An earlier form of change b, in which a priority flag overrode the grant,
+made synthesis rebuild the request select, the round robin and the grant together with the flags, so that no base
+net was left to patch and the copied cone took 2,331 cells (run eco-5).
 
 At most one fill waits at the scheduler. The tag partition sequences fills one at a time, and each fill starts with a
 PROBE, which issues only when every bank queue is empty and every bank is idle. While the PROBE waits, the operation
 port is closed, so the FILL of the previous fill is issued before the next fill's PROBE, and ``fill_request`` is
 one-hot or zero. A count per bank is kept all the same, so that the rule still holds if the fill sequencer ever lets
-two fills reach the scheduler. With one waiting fill, the round robin among flagged fills and a count held under
-another bank's flag cannot be reached.
+two fills reach the scheduler. With one waiting fill, two fills holding each other's banks in the same cycle cannot
+happen.
 
 A fill has lost a cycle when all of these hold in it:
 
 * it is the operation that its bank offers (the head of the bank queue, or the arriving operation when the queue is
   empty),
 * its bank is free and its data is ready, so ``fill_request`` is high, and
-* a hit operation of another bank is issued, because no fill is flagged.
+* a hit operation of another bank is issued.
 
-The count and flag clear in every cycle in which the bank offers no fill request and in the cycle in which its fill
+The count clears in every cycle in which the bank offers no fill request and in the cycle in which its fill
 is issued. A fill from the mesh always has its data, and a fill of a full-line write miss requests only once its pool
 slot holds the data, so its count starts then. Operations of one bank keep their lookup order, so only hits to other
 banks can pass a fill.
@@ -107,27 +116,27 @@ banks can pass a fill.
    * - Cycle
      - Case
      - Issued
-     - ``fill_lost``, ``fill_urgent`` after the edge
+     - ``fill_lost`` after the edge, banks held
    * - 1
      - A fill for bank 0 arrives on the operation port while a hit waits at the head of bank 2's queue
      - the hit
-     - 1, 0
+     - 1, none
    * - 2 to 7
      - A hit of banks 1 to 3 is offered in every cycle
      - a hit
-     - 2 to 7, 0
+     - 2 to 7, none
    * - 8
      - The same
      - a hit
-     - 7, 1
+     - 7, banks 1 to 3 for cycle 9
    * - 9
-     - The same, the fill is flagged
+     - The same, but banks 1 to 3 are busy
      - the fill
-     - 0, 0
+     - 0, none
    * - any
      - ``rst_n`` low in mid-count
      - nothing (the queues clear too)
-     - 0, 0
+     - 0, none
 
 A core reset clears the counts with the queues, and the fills of misses sent before the reset are dropped, so no
 count survives a reset. In ``shift`` the flops are on the scan chains, and the reset that follows a scan load clears
@@ -146,11 +155,9 @@ Timing of change b
 The request select sits on the top's path from the tag partition's operation port through the slot-ready mux and
 the resource check to ``request``, ``grant``, ``granted`` and the command register. In the base top's final timing
 at ``func`` SS the worst such path, from ``u_tag`` to ``u_scheduler.cmd_set[1]``, has 98.7 ps of slack, against
-93.1 ps for the whole top. Revision ECO adds one 2:1 select stage on this path, since the flag comes from a flop. At
-the 18 to 84 ps that a stage of this path takes, about 15 to 80 ps of slack is expected to remain. The loss count
-ends a parallel path at the ``fill_lost`` inputs (``grant``, an AND and a 3-bit increment), which is no deeper than
-the path from ``grant`` through ``granted`` to the command register. The estimate is judged on the ECO layout's own
-timing after placement, and the ECO top's sign-off slack on this path is compared with the 98.7 ps.
+93.1 ps for the whole top. Revision ECO leaves this path as it is. The hold ends a parallel path at the timers'
+inputs: from the same requests and the grant through the eighth-loss test and the other banks' OR to bit 0 of each
+timer, about three stages more than the grant's own path into the timers. The ECO top's sign-off slack decides.
 
 Assertions
 ~~~~~~~~~~
@@ -164,12 +171,12 @@ The patched scheduler carries these assertions, which every run of either bench 
      - Fails when
    * - ``one_fill``: ``$onehot0(fill_request)``
      - two fills wait at the scheduler at once
-   * - ``flag_requests``: ``fill_urgent[b] |-> fill_request[b]``
-     - a flag is set while its fill does not request, so the flag select would grant a bank with no fill
+   * - ``count_clears``: ``grant[b] |=> fill_lost[b] == 0``
+     - the count survives its fill's grant, so that the next fill would win early
    * - ``ninth_cycle``: ``fill_request[b]`` after eight cycles running in which it requested, was not granted and a
        hit requested, implies ``grant[b]``
-     - a fill loses a ninth cycle, or a flagged fill is passed by a hit. The history is taken with ``$past`` from
-       the requests and the grant, not from the count.
+     - a fill loses a ninth cycle, or a hit passes a fill whose eighth loss held the other banks. The history is
+       taken with ``$past`` from the requests and the grant, not from the count.
 
 A cover property (``reset_at_five``) marks a core reset with a fill count of 5 (``!rst_n && fill_lost[b] == 5``) and
 prints a line. Verilator runs a cover's action only in a build with ``--coverage-user``, which ``make eco-cross``
@@ -228,7 +235,7 @@ The fill cases of the slice bench cannot tell the revisions apart. The hits that
 by three read credits with one line of read data every two cycles, and by the write data at one beat a cycle, and the
 fill sequencing takes operation port cycles around the FILL. The scheduler therefore has a cycle with no hit ready
 within a few cycles of the FILL's arrival, and the fill is written then in both revisions. In the ECO bench runs no fill
-lost more than three cycles running, so the flag was never set there.
+lost more than three cycles running, so the other banks were never held there.
 
 The scheduler testbench (``tb/llc_scheduler_tb.sv``, added by the testbench patch) drives the scheduler's ports alone,
 with every resource ready, and reads the issue order from the command register. It runs in four ways:
@@ -284,54 +291,29 @@ scheduler bench four ways, with the RTL of either revision and the benches built
      - pass, and the cover is hit
 
 It then runs ``make eco-assertions``, which shows each assertion of the patched scheduler failing on a bad input:
-``one_fill`` on the ``two_fills`` run, ``ninth_cycle`` on a scheduler whose flag is never set, and ``flag_requests`` on
-one whose flag is not cleared by the grant, each with the ``priority`` run.
+``one_fill`` on the ``two_fills`` run, ``ninth_cycle`` on a scheduler that never holds the other banks, and
+``count_clears`` on one whose count is not cleared by the grant, each with the ``priority`` run.
 
 Scan and clock
 --------------
 
-Change a adds no flop. The 16 flops of change b are scan flops of the same type as their neighbours, placed beside
-the bank timers of the scheduler. Each bank's four flops follow one of that bank's timer flops in the base top's chain
-report, in the order ``fill_lost[b][0]``, ``fill_lost[b][1]``, ``fill_lost[b][2]``, ``fill_urgent[b]``:
+Change a adds no flop. The 12 flops of change b are scan flops of the same type as their neighbours. The ECO stage
+places them beside the logic that they read and drive, in the scheduler, and splices each behind the nearest scan
+flop of the base layout or behind a new flop already spliced. All 12 landed in chain 0, which grows from 780 to 792
+flops (still under 1,000), and the other chains keep 779. The scan flops have only an inverted output, so every flop
+inverts the shifted data, and an even number of new flops keeps the chain's polarity at its ``scan_out``. The scan
+shift simulation takes the chain lengths and order from the ECO layout's own chain report.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Bank
-     - Chain
-     - Follows
-   * - 0
-     - 2
-     - ``u_scheduler.timer[0][1]``
-   * - 1
-     - 1
-     - ``u_scheduler.timer[1][0]``
-   * - 2
-     - 2
-     - ``u_scheduler.timer[2][0]``
-   * - 3
-     - 1
-     - ``u_scheduler.timer[3][0]``
-
-This is the plan. The ECO stage of run eco-8 did not follow it: it spliced all 16 flops into chain 0 behind the
-nearest scan flops, which takes that chain from 779 to 795 flops (still under 1,000) and leaves chains 1 and 2 at
-779. The scan flops have only an inverted output, so every flop inverts the shifted data, and an even number of
-new flops keeps the chain's polarity at its ``scan_out``. The scan shift simulation takes the chain lengths and
-order from the ECO layout's own chain report, and shifted every chain of eco-8.
-
-No clock buffer is added or resized. The ECO stage connects each new flop to an existing leaf net near it, chosen by
-load so that no leaf ends above the largest leaf of the base tree (62 sinks). In the base layout the timer flops of
-banks 0, 1 and 3 are on ``clknet_leaf_29_clk`` (58 sinks) and those of bank 2 on ``clknet_leaf_28_clk`` (54 sinks),
-so the first can take one bank's four flops and the second two banks', and the remaining bank takes the nearest other
-leaf with room. The slew and skew of the chosen leaves are checked at SS and FF before routing, and again by the ECO
-top's sign-off. In run eco-8 the stage chose ``clknet_leaf_41/64/65/66/70/71/72_clk``, which end with
-54 to 58 sinks each.
+No clock buffer is added or resized. The ECO stage connects each new flop to an existing leaf net of ``clk`` near
+it, chosen by load so that no leaf ends above the largest leaf of the base tree (62 sinks). In the revision as built
+the stage chose ``clknet_leaf_43_clk`` for seven flops and ``clknet_leaf_31_clk``, ``_32_``, ``_35_`` for the rest,
+which end with 57 or 58 sinks. The slew and skew of these leaves are judged by the ECO top's sign-off.
 
 Cell counts
 -----------
 
-The counts below were estimates from the RTL change. The last column gives what the ECO stage did (runs eco-4 and
-eco-8 in ``runs/eco_layout.rst``).
+The counts below were estimates from the RTL change. The last column gives what the ECO stages of the revision as
+built did (run eco-10 in ``runs/eco_layout.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -343,22 +325,21 @@ eco-8 in ``runs/eco_layout.rst``).
    * - ``llc_tag`` (change a)
      - about 10 added (one gate for each way and the opcode decode), up to 30 with repair buffers
      - 200 added or resized, 400 moved
-     - 143 added (42 copied gates, 22 inverters, 81 repair buffers), 7 removed, none resized or moved
+     - 65 added (42 copied gates, 22 inverters, 1 repair buffer), 7 removed, none resized or moved
    * - ``llc_slice`` (change b)
      - about 110 added (16 flops, about 60 gates of counts and request select, repair buffers)
      - 200 added or resized, 400 moved
-     - 2,331 added, 824 removed, none resized or moved: over the limit
+     - 177 added (12 flops, 132 copied gates, 12 inverters, 21 slew buffers), 21 removed, none resized or moved
 
-The top's count is over the limit because the patched synthesis rebuilt the request select, the round robin and
-the grant together, and the base layout holds no net that the change alters by the flag select alone. The copied
-cone therefore reaches 317 patch points. A patch that puts the flag select by hand on the base layout's own request
-nets is the next step.
+The top's patch copies more gates than the estimate because the base layout holds the fill requests of only one
+bank in a form that the count can read, so the copied cone rebuilds the others from the bank queues' heads and the
+resource checks. Both ECO stages hold every net of the base layout that no new cell touches as don't-touch through
+repair, so design repair does not rework nets elsewhere, and repair for hold aims just under zero, so it pads no
+endpoint that already meets hold.
 
 Every unchanged cell stays locked through placement and repair, and only new cells and the cells being resized may
 move, so the moved count is bounded by the added and resized cells. The ECO stage reports the moved cells after
-repair, and sign-off bounds them again. Removed cells (the replaced gates) are not limited. If synthesis left no net
-in the base layout equal to ``request`` of the base RTL, the copied cone extends through the round robin to
-``grant`` (about 25 more gates), which still fits.
+repair, and sign-off bounds them again. Removed cells (the replaced gates) are not limited.
 
 ECO stage
 ---------
@@ -438,7 +419,7 @@ and for the top, with the same goals:
    [frozen]
    start = "build/llc_slice/final.def"
    keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-   except = ["u_scheduler.fill_lost*", "u_scheduler.fill_urgent*"]
+   except = ["u_scheduler.fill_lost*"]
 
 The top's ``[[macro]]`` entry for ``llc_tag`` takes ``build/llc_tag_eco/views`` and ``build/llc_tag_eco/final.gds``,
 and the banks keep their base views. The clock tree check allows exactly the new flops as sinks, so it also shows that

@@ -94,8 +94,8 @@ $(addprefix eco-cross-,$(ECO_PAIRS)): eco-cross-%: eco-sources
 	  [ $$verdict = pass ]
 
 # Assertions of the patched scheduler on bad inputs
-# Two FILLs at once must trip one_fill. A scheduler whose flag is never set must trip ninth_cycle, and one whose flag
-# is not cleared by the grant must trip flag_requests.
+# Two FILLs at once must trip one_fill. A scheduler that never holds the other banks must trip ninth_cycle, and one
+# whose count is not cleared by the grant must trip count_clears.
 ECO_BAD := $(ECO_CROSS)/assertions
 
 eco-assertions: eco-sources
@@ -103,8 +103,8 @@ eco-assertions: eco-sources
 	@rm -rf $(ECO_BAD)
 	@failed=""; \
 	for entry in "two_fills|one_fill|two_fills|" \
-	  "flag_never_set|ninth_cycle|priority|s/fill_urgent\[b\] <= 1'b1;/fill_urgent[b] <= 1'b0;/" \
-	  "flag_kept|flag_requests|priority|s/if (!rst_n || !fill_request\[b\] || grant\[b\]) begin/if (!rst_n || !fill_request[b]) begin/"; do \
+	  "hold_never_set|ninth_cycle|priority|s/assign hold_bank\[b\] = .*/assign hold_bank[b] = 1'b0;/" \
+	  "count_kept|count_clears|priority|s/if (!rst_n || !fill_request\[b\] || grant\[b\]) begin/if (!rst_n || !fill_request[b]) begin/"; do \
 	  IFS='|' read -r name label test edit <<< "$$entry"; \
 	  dir=$(ECO_BAD)/$$name; \
 	  mkdir -p $$dir/rtl; \

@@ -13,8 +13,8 @@ gds = "build/llc_slice_eco/final.gds"
 [frozen]
 start = "build/llc_slice/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_scheduler.fill_lost*", "u_scheduler.fill_urgent*"]
-reason = "change b adds the 16 flops of the fill counts and flags (u_scheduler.fill_lost and fill_urgent) as new sinks on existing clock leaves of the base routed top, with no clock buffer added, resized or moved"
+except = ["u_scheduler.fill_lost*"]
+reason = "change b adds the 12 flops of the fill counts (u_scheduler.fill_lost) as new sinks on existing clock leaves of the base routed top, with no clock buffer added, resized or moved"
 
 [[goal]]
 figure = "eco_cells_changed"
