@@ -1,15 +1,20 @@
 # Hand-off views of every level
 
 # Revisions and their layouts
-# A revision names the results folder of each level, which must hold that level's final outputs. A second revision
-# is added by naming its folders, for example in a make include or on the command line:
-#   HANDOFF_REVISIONS = base eco
-#   handoff_source_eco_llc_bank = $(BUILD)/llc_bank
-#   handoff_source_eco_llc_tag = $(BUILD)/llc_tag_eco
-#   handoff_source_eco_llc_slice = $(BUILD)/llc_slice_eco
-HANDOFF_REVISIONS ?= base
+# A revision names the results folder of each level, which must hold that level's final outputs. The ECO
+# revision keeps the base banks and takes the ECO layouts of the tag partition and the top.
+HANDOFF_REVISIONS ?= base eco
 HANDOFF_DIR := $(BUILD)/handoff
 $(foreach level,$(LEVELS),$(eval handoff_source_base_$(level) ?= $(BUILD)/$(level)))
+handoff_source_eco_llc_bank ?= $(BUILD)/llc_bank
+handoff_source_eco_llc_tag ?= $(BUILD)/llc_tag_eco
+handoff_source_eco_llc_slice ?= $(BUILD)/llc_slice_eco
+
+# Sources of a revision's ECO stages
+# The ECO revision's hand-off carries the patches and the scripts that build it from the base layouts.
+HANDOFF_ECO_SOURCES := $(ECO_PATCHES) $(wildcard flow/eco/*.py flow/eco/*.tcl) scripts/eco.mk scripts/eco_sources.mk \
+  $(wildcard signoff/*_eco.toml)
+handoff_sources_eco = $(addprefix $(HANDOFF_DIR)/eco/sources/,$(HANDOFF_ECO_SOURCES))
 
 # Paths of one revision and level
 # $(1) revision, $(2) level
@@ -90,15 +95,21 @@ endef
 # Manifest of one revision
 # $(1) revision
 define handoff_revision_rules
-$(HANDOFF_DIR)/$(1)/manifest.txt: $(foreach level,$(LEVELS),$(call handoff_files,$(1),$(level))) FORCE
+$(HANDOFF_DIR)/$(1)/manifest.txt: $(foreach level,$(LEVELS),$(call handoff_files,$(1),$(level))) \
+  $(handoff_sources_$(1)) FORCE
 	@scripts/handoff_manifest.sh $$@ $(1) '$(foreach level,$(LEVELS),$(level)=$(call handoff_source,$(1),$(level)))' \
-	  $(foreach level,$(LEVELS),$(call handoff_files,$(1),$(level)))
+	  $(foreach level,$(LEVELS),$(call handoff_files,$(1),$(level))) $(handoff_sources_$(1))
 
 handoff-$(1): $(HANDOFF_DIR)/$(1)/manifest.txt
 	@echo "handoff $(1): $(words $(foreach level,$(LEVELS),$(call handoff_files,$(1),$(level)))) files," \
 	  "listed in $(HANDOFF_DIR)/$(1)/manifest.txt"
 .PHONY: handoff-$(1)
 endef
+
+# Copy the ECO sources
+$(HANDOFF_DIR)/eco/sources/%: %
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(LEVELS),\
   $(eval $(call handoff_level_rules,$(revision),$(level)))))
