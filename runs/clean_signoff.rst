@@ -157,6 +157,14 @@ cells of the 1,296 together. The deck's markers lie in the rules that stock bloc
      - 138,582 in 15 rules
      - 140,876 in 14 rules
 
-A third draw (seed 3) was started beside it with four threads and stopped after 31 windows, because at that
-rate it would not have ended in the session. It is not counted here.
+Run drc-3 is the same with ``--seed 3``, on the same layout, at ``-j 8`` beside other work. It passed, with no
+judged marker, in 2,617 s, and its 138,915 markers lie in 13 of the same rules (V6.M7.AUX.2 43,324, V4.M5.AUX.2
+30,080, V5.M6.AUX.2 24,031, V2.M3.AUX.2 13,738, M1.S.2 10,507, LIG.S.4-5 10,302, M4.S.5 4,796, M5.S.5 1,584,
+and 553 in LIG.LISD.S.7, V0.S.1, M4.S.3, M4.S.4 and V1.S.4).
 
+The three draws were then binned again by one method (``scripts/drc_windows.py``): a window's place is the smallest
+extent among the via and lower metal layers of its clip (``windowN.gds``), binned by its centre on the 72 x 18 grid.
+So binned, the default draw covers 246 cells, seed 2 252 and seed 3 246, with 155 (default and seed 2), 145 (default
+and seed 3) and 153 (seeds 2 and 3) in common, and the three runs together cover 420 of the 1,296 cells. The counts
+given for drc-2 above came from an earlier binning and differ slightly. About two thirds of the top's windows have
+been checked by no run.

@@ -124,3 +124,4 @@ clean-2,llc_tag,signoff,make signoff from a clean clone of commit 9b6a841,68.7,0
 clean-2,llc_slice,signoff,make signoff from a clean clone of commit 9b6a841,114.7,0.0,7.6,0,0,6209.1,122276.0,not kept,clean_signoff.rst
 eco-9,llc_tag_eco,signoff,make llc_tag-eco on the clean-2 base layouts (commit 0bc499a),64.7,0.0,8.7,0,0,5572.2,15049.4,not kept,eco_layout.rst
 drc-2,llc_slice,signoff drc with seed 2,clean-2 layout (top-route-5),not run,not run,not run,0,0,not kept,122276.0,not kept,clean_signoff.rst
+drc-3,llc_slice,signoff drc with seed 3,clean-2 layout (top-route-5),not run,not run,not run,0,0,not kept,122276.0,not kept,clean_signoff.rst
