@@ -12,7 +12,7 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of every level into ``build/handoff/REVISION/LEVEL/``. Each file comes from the
-level's final layout, which for the base revision is the signed-off one, and nothing in a view is edited by hand.
+level's final layout, the signed-off one of each revision, and nothing in a view is edited by hand.
 
 .. list-table::
    :header-rows: 1
@@ -305,26 +305,27 @@ The kit's SRAMs have typical-only timing views and no layout. The slice therefor
 Rebuilding a revision
 ---------------------
 
-The base revision is the signed-off layout of every level. To rebuild it from a clean checkout, build the final
-layouts and then the views:
+Two revisions are delivered. The base revision is the design as frozen. The ECO revision adds two functional
+changes after freeze (*ECO revision*): a prefetched sector enters at reuse count zero (change a, in the tag
+partition), and a fill that loses eight cycles running to hits wins the ninth (change b, in the top). It keeps the
+base banks and takes the tag partition and the top from ECO stages that patch the base routed layouts, so its
+outline, pins, pin order, floorplan, power grid and clock tree are those of the base revision. Each revision has
+Liberty models, netlists and parasitics of its own, so time the revision that you place from its own views.
+
+To rebuild both revisions from a clean checkout, build and sign off every layout, then write the views:
 
 .. code-block:: text
 
-   make signoff-build
+   make signoff
    make handoff
 
-``make handoff`` reads each level's final database, netlist, parasitics and GDS, and never builds a layout. If one
-of them is missing it stops and names the file. A second ``make handoff`` writes no view again while the final
-outputs, the constraints and the scripts are unchanged, and rewrites the manifest only if it changes.
+``make signoff`` builds the base layouts, patches them with ``make eco`` into ``build/llc_tag_eco`` and
+``build/llc_slice_eco``, and signs off each level of each revision. ``make handoff`` then reads each level's
+final database, netlist, parasitics and GDS, never builds a layout, and writes ``build/handoff/base/`` and
+``build/handoff/eco/``, each with its own manifest. If a final output is missing it stops and names the file. A
+second ``make handoff`` writes no view again while the final outputs, the constraints and the scripts are
+unchanged, and rewrites a manifest only if it changes. The ECO revision's hand-off also carries what builds it from
+the base layouts (``eco/*.patch``, ``flow/eco/``, ``scripts/eco.mk``, ``scripts/eco_sources.mk`` and the ECO
+sign-off configurations) under ``build/handoff/eco/sources/``.
 
-The ECO revision, with the two functional changes after freeze, is to be built by ``make eco`` from the base routed
-databases. That stage does not exist yet, so there is no ECO revision to hand off. When it exists, the revision is
-added by naming the folder of each level, for example:
-
-.. code-block:: text
-
-   make handoff HANDOFF_REVISIONS="base eco" handoff_source_eco_llc_bank=build/llc_bank \
-     handoff_source_eco_llc_tag=build/llc_tag_eco handoff_source_eco_llc_slice=build/llc_slice_eco
-
-The folder names in this example are placeholders until ``make eco`` fixes them. Its views then land in
-``build/handoff/eco/``, with their own manifest.
+``make signoff-build handoff HANDOFF_REVISIONS=base`` rebuilds and hands off the base revision alone.

@@ -317,3 +317,97 @@ goals (143 of 200, 0 of 400) and the frozen check (ports, pins, pin order, outli
 reads +41.9 ps at SS before sign-off's extraction. Mutants 93.3% and 100%, as on the base tag. The excerpt is in
 ``runs/excerpts/eco-9_llc_tag_eco.txt``.
 
+
+The revision as built
+---------------------
+
+Change b was then rebuilt so that the patch meets its limit. Runs of the cone search alone (``make
+build/llc_slice_eco/patch.tcl``) on the clean-2 base layouts judged each form of the change by the gates that it
+copies. A probe synthesis of the base RTL with the scheduler's requests and grant brought out to ports showed which of
+them the base layout holds as nets: the hit requests and the grants of all four banks, the fill requests of none, and
+the request vector not at all. That decided the forms below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form of change b
+     - Cone search
+   * - the flag selects ``request`` (eco-5 to eco-8)
+     - 317 patch points, 904 copied gates
+   * - the flag holds the hit requests back (``hit_request & ~{4{flag}}``)
+     - a cut of 4 nets at the hit requests, but 475 to 552 endpoints still differ, because the base layout forms the
+       fill terms from the hit requests too; the check then copied over 1,000 gates
+   * - the flag overrides the grant, with the round robin's result and the grant as kept wires
+     - the grant nets patched, and the layout's own logic behind them read; 157 gates after the new search steps, 232
+       once the check's further endpoints were patched
+   * - the eighth loss holds the other banks' timers, count, requests and grant from kept wires (adopted)
+     - 4 changed endpoints (bit 0 of each bank's timer) and 12 new registers; 8 patch points, 132 copied gates, 12
+       inverters
+
+The search gained these steps on the way, all in ``flow/eco/cones.py``: every layout net that carries a cut net's
+function is patched with it, loads that feed another cut point keep the base net, the kept and the rebuilt functions
+and the first altered nets are each tried as a cut, the first wrong layout nets behind a differing endpoint are
+patched with the new function that they should carry, and the new registers' inputs are matched on the layout as
+patched. Most of the 132 copied gates rebuild the fill requests of three banks from the queue heads and the resource
+checks, which the base layout never formed apart.
+
+The ECO stage's own repair was the other half. On the first layouts design repair reworked about 300 nets across
+the top as a crosstalk precaution and hold repair padded 448 endpoints of the base layout that met hold narrowly,
+which took the top to 528 to 966 added cells. New cells were also placed from a core-centre start when they touched
+only other new cells, which put the new flops 200 um from the scheduler. The stage now places a cell only once
+something that it connects to has a place, holds every base net that no new cell touches as don't-touch through
+repair, and repairs hold at a margin just under zero (``ECO_HOLD_MARGIN=-0.1`` ps).
+
+Run eco-10 built both ECO levels with ``make THREADS=8 llc_slice-eco-stages`` on the clean-2 base layouts in the
+main build folder, from the content of commit 6992ae8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``llc_tag`` (change a)
+     - ``llc_slice`` (change b)
+   * - patch
+     - 4 patch points, 42 copied gates, 22 inverters
+     - 8 patch points, 132 copied gates, 12 inverters, 12 flops
+   * - setup on the global routes, patched and after repair
+     - -24.1 ps, +29.2 ps
+     - -116.7 ps, +0.4 ps
+   * - cells added, removed, resized, moved
+     - 65, 7, 0, 0
+     - 177 (with 21 slew buffers), 21, 0, 0
+   * - flow's final timing, setup at SS and hold at FF (``func``)
+     - +41.4 ps, +8.0 ps
+     - +29.1 ps, +8.7 ps
+   * - scan chains
+     - unchanged
+     - chain 0 792 flops, the others 779
+   * - router violations
+     - 0
+     - 0
+
+``make eco-final-check`` passed 17 items on the tag and 18 on the top, and ``make eco-cross`` passed with the
+adopted RTL (the matched pairs pass, the mixed pairs fail, and ``one_fill``, ``ninth_cycle`` and ``count_clears``
+are each seen to fail on a bad scheduler).
+
+Run eco-11 was ``make THREADS=12 SIGNOFF_ARGS=--record signoff-llc_tag_eco`` on the eco-10 tag layout: SIGNOFF
+PASS, 29 checks passed, ``eco_cells_changed`` 65, setup +64.6 ps, hold +8.7 ps, recorded.
+
+Run eco-12 was ``make THREADS=12 SIGNOFF_ARGS=--record signoff-llc_slice_eco`` on the eco-10 top layout, the tag
+partition's eco-10 views and GDS under it. Every check but ``levels`` passed, ``drc`` and ``goals`` among them, and
+the figures were recorded:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 148 s
+   PASS  slack        42 of 42 items passed, 198 s
+   PASS  drc          3 of 3 items passed, 2055 s
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail llc_bank: no run of its own has judged this GDS; see 'signoff help levels'
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF FAIL llc_slice_eco (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+
+``levels`` fails because the bank's GDS in this build folder was written again after the bank's last sign-off run
+in it, as in eco-8. The release run signs every level off in one build folder, in order. Setup is +46.1 ps at SS
+and hold +7.6 ps, the drop 0.794%, ``eco_cells_changed`` 177 (177 added, 0 resized) and ``cells_moved`` 0. The
+mutants reach 93.3% and 80% (control), and the top's bench covers 99.66% of lines and 99.27% of branches.

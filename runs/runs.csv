@@ -125,3 +125,7 @@ clean-2,llc_slice,signoff,make signoff from a clean clone of commit 9b6a841,114.
 eco-9,llc_tag_eco,signoff,make llc_tag-eco on the clean-2 base layouts (commit 0bc499a),64.7,0.0,8.7,0,0,5572.2,15049.4,not kept,eco_layout.rst
 drc-2,llc_slice,signoff drc with seed 2,clean-2 layout (top-route-5),not run,not run,not run,0,0,not kept,122276.0,not kept,clean_signoff.rst
 drc-3,llc_slice,signoff drc with seed 3,clean-2 layout (top-route-5),not run,not run,not run,0,0,not kept,122276.0,not kept,clean_signoff.rst
+eco-10,llc_tag_eco,eco,make llc_slice-eco-stages on the clean-2 base layouts (content of commit 6992ae8),41.4,0.0,8.0,0,0,5616.5,15049.4,not kept,eco_layout.rst
+eco-10,llc_slice_eco,eco,the same run,29.1,0.0,8.7,0,0,6322.5,122276.0,not kept,eco_layout.rst
+eco-11,llc_tag_eco,signoff,signoff-llc_tag_eco --record on eco-10,64.6,0.0,8.7,0,0,5566.3,15049.4,recorded,eco_layout.rst
+eco-12,llc_slice_eco,signoff,signoff-llc_slice_eco --record on eco-10 (levels failed: bank GDS rewritten),46.1,0.0,7.6,0,0,6226.6,122276.0,recorded,eco_layout.rst

@@ -33,6 +33,25 @@ llc_slice,setup_slack_ns,0.114703
 llc_slice,synth_cells,20652
 llc_slice,timed_endpoints,43933
 llc_slice,wire_length_um,547540
+llc_slice_eco,bench_hit_gbps,25.6
+llc_slice_eco,bench_hit_latency_cycles,9
+llc_slice_eco,bench_hit_window_end_ns,3871
+llc_slice_eco,bench_hit_window_start_ns,3231
+llc_slice_eco,cell_area_um2,6226.64
+llc_slice_eco,core_area_um2,122276
+llc_slice_eco,die_area_um2,122276
+llc_slice_eco,eco_cells_changed,177
+llc_slice_eco,excepted_endpoints,176
+llc_slice_eco,exceptions,10
+llc_slice_eco,hold_slack_ns,0.00764
+llc_slice_eco,max_delays_ns,1.25
+llc_slice_eco,multicycles,15
+llc_slice_eco,period_ns,1.25
+llc_slice_eco,power_mw,30.6002
+llc_slice_eco,setup_slack_ns,0.046106
+llc_slice_eco,synth_cells,20693
+llc_slice_eco,timed_endpoints,43981
+llc_slice_eco,wire_length_um,550115
 llc_tag,bench_hit_gbps,25.6
 llc_tag,bench_hit_latency_cycles,9
 llc_tag,bench_hit_window_end_ns,3871
@@ -53,16 +72,16 @@ llc_tag_eco,bench_hit_gbps,25.6
 llc_tag_eco,bench_hit_latency_cycles,9
 llc_tag_eco,bench_hit_window_end_ns,3871
 llc_tag_eco,bench_hit_window_start_ns,3231
-llc_tag_eco,cell_area_um2,5572.17
+llc_tag_eco,cell_area_um2,5566.25
 llc_tag_eco,core_area_um2,15049.4
 llc_tag_eco,die_area_um2,15049.4
-llc_tag_eco,eco_cells_changed,143
+llc_tag_eco,eco_cells_changed,65
 llc_tag_eco,excepted_endpoints,0
 llc_tag_eco,exceptions,4
-llc_tag_eco,hold_slack_ns,0.00871
+llc_tag_eco,hold_slack_ns,0.008705
 llc_tag_eco,period_ns,1.25
-llc_tag_eco,power_mw,23.7413
-llc_tag_eco,setup_slack_ns,0.064663
+llc_tag_eco,power_mw,23.7396
+llc_tag_eco,setup_slack_ns,0.064603
 llc_tag_eco,synth_cells,29136
 llc_tag_eco,timed_endpoints,32790
-llc_tag_eco,wire_length_um,240518
+llc_tag_eco,wire_length_um,240423

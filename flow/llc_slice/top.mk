@@ -120,15 +120,16 @@ ci:
 # Sign-off of every level
 # The partitions are built to GDS first and the top on their routed views. Each level then gets a whole sign-off
 # run, one at a time, and the own scripts follow. Every step runs however the others end, and the target fails at the
-# end if one did. Stamps keep a stage whose inputs are unchanged. The ECO revision, built on the base routed layouts
-# and signed off the same way, joins with SIGNOFF_REVISIONS="base eco"; its top does not meet its cell limit yet.
-SIGNOFF_REVISIONS ?= base
+# end if one did. Stamps keep a stage whose inputs are unchanged. The ECO revision is built on the base routed
+# layouts and signed off the same way; SIGNOFF_REVISIONS=base leaves it out.
+SIGNOFF_REVISIONS ?= base eco
 SIGNOFF_ECO_STEPS = $(if $(filter eco,$(SIGNOFF_REVISIONS)),eco $(addprefix signoff-,$(addsuffix _eco,$(ECO_LEVELS))))
 SIGNOFF_SCRIPTS ?= gatesim flat-timing flat-timing-fails final-check supply-check \
   $(if $(filter eco,$(SIGNOFF_REVISIONS)),eco-scan-shift eco-final-check) macro-place-check-fails
 
 # Options of each sign-off run
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run, after a change that moves the recorded figures.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run, after a change that moves the recorded figures, and
+# SIGNOFF_ARGS=--release runs the release bars, which compare the figures with that record.
 SIGNOFF_ARGS ?=
 
 signoff-build:
