@@ -430,3 +430,8 @@ would pass a moved macro, so the project's floorplan and scan target check also 
 of every macro (the SRAMs in the tag partition, the four banks and the tag partition in the top) with the base layout
 when it runs on an ECO layout. The base revision's own scripts (scan shift, four-state reset, flat timing and the
 floorplan and scan targets) run on the ECO layouts too.
+
+In run release-1 (``runs/release.rst``) the ECO tag partition passed with the release bars, and the ECO top passed
+every check but ``record``, whose power figure had been recorded in a build folder that counted the banks by their
+Liberty views alone. The top's goals passed there (177 cells added, none resized or moved), with setup +46.1 ps
+and hold +7.6 ps.

@@ -129,3 +129,8 @@ eco-10,llc_tag_eco,eco,make llc_slice-eco-stages on the clean-2 base layouts (co
 eco-10,llc_slice_eco,eco,the same run,29.1,0.0,8.7,0,0,6322.5,122276.0,not kept,eco_layout.rst
 eco-11,llc_tag_eco,signoff,signoff-llc_tag_eco --record on eco-10,64.6,0.0,8.7,0,0,5566.3,15049.4,recorded,eco_layout.rst
 eco-12,llc_slice_eco,signoff,signoff-llc_slice_eco --record on eco-10 (levels failed: bank GDS rewritten),46.1,0.0,7.6,0,0,6226.6,122276.0,recorded,eco_layout.rst
+release-1,llc_bank,signoff --release,make signoff from a clean clone of commit 3ae3f69,14.5,0.0,7.1,0,0,1864.7,17915.9,48.1,release.rst
+release-1,llc_tag,signoff --release,the same run,68.7,0.0,8.7,0,0,5561.5,15049.4,46.9,release.rst
+release-1,llc_slice,signoff --release,the same run,114.7,0.0,7.6,0,0,6209.1,122276.0,76.1,release.rst
+release-1,llc_tag_eco,signoff --release,the same run,64.6,0.0,8.7,0,0,5566.3,15049.4,46.9,release.rst
+release-1,llc_slice_eco,signoff --release (record failed on power_mw),the same run,46.1,0.0,7.6,0,0,6226.6,122276.0,76.1,release.rst

@@ -1,0 +1,136 @@
+Release 1.0
+===========
+
+Run release-1 is the release run of both revisions: a fresh clone of commit 3ae3f69 with an empty build folder, and
+
+.. code-block:: text
+
+   make THREADS=11 SIGNOFF_ARGS=--release signoff
+
+with ``SIGNOFF_REVISIONS`` at its default (``base eco``). The run built every base level to GDS (about 830 s,
+with CI running beside it on four threads for the run's first 16 minutes), signed off the bank, the tag partition and the
+top with the release bars, built the ECO revision with ``make eco`` on those base layouts, signed off the tag
+partition's and the top's ECO layouts with the release bars, and then ran the project's own sign-off scripts. A
+release run compares the figures with ``runs/signoff.csv``, whose rows for the ECO levels come from runs eco-11
+and eco-12, and accepts no open item; ``signoff/pending`` is empty.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+     - Seconds
+   * - ``signoff-llc_bank``
+     - ``SIGNOFF PASS llc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+     - 321
+   * - ``signoff-llc_tag``
+     - ``SIGNOFF PASS llc_tag: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+     - 550
+   * - ``signoff-llc_slice``
+     - ``SIGNOFF PASS llc_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults``
+     - 2,159
+   * - ``eco``
+     - both ECO stages built
+     - 344
+   * - ``signoff-llc_tag_eco``
+     - ``SIGNOFF PASS llc_tag_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``
+     - 512
+   * - ``signoff-llc_slice_eco``
+     - ``SIGNOFF FAIL llc_slice_eco (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults``
+     - about 2,430 (drc 2,426)
+   * - own scripts (``gatesim``, ``flat-timing``, ``flat-timing-fails``, ``final-check``, ``supply-check``,
+       ``eco-scan-shift``, ``eco-final-check``, ``macro-place-check-fails``)
+     - every one passed
+     - 45
+   * - whole run
+     - ``signoff: 13 passed, failed: signoff-llc_slice_eco``
+     - 7,190 (23:13 to 01:13 UTC)
+
+Every report's ``release`` field is true. Five of the six sign-off runs pass. The ECO top passes every check but
+``record``, on one figure:
+
+.. code-block:: text
+
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   FAIL  record       20 of 21 items passed, 0 s
+           fail power_mw: 150.16, recorded as 30.6 (within 0.612)
+   SIGNOFF FAIL llc_slice_eco (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+The recorded 30.6 mW came from run eco-12 in the main build folder, where no sign-off run had judged the bank's GDS
+as it then stood, so the power there counted the banks by their Liberty views alone (the same run failed
+``levels`` for that reason). In the release run every level is judged in one folder, and the ECO top's power is
+150.16 mW, against 150.12 mW for the base top. The record was wrong, not the layout. Release 1.0 is therefore not
+signed off yet: the row must be renewed from a run in a complete build folder (``signoff run
+signoff/llc_slice_eco.toml --only power --record``, started in the release run's folder after it ended), and the
+ECO top's release run repeated. The base layouts are those of clean-1 and clean-2: the final DEFs of the
+bank, the tag partition and the top have the same SHA-256 sums as in the main build folder, and so have the ECO
+layouts of runs eco-10 to eco-12, built there at eight threads against eleven here.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``llc_bank``
+     - ``llc_tag``
+     - ``llc_slice``
+     - ``llc_tag_eco``
+     - ``llc_slice_eco``
+   * - setup slack, SS
+     - +14.5 ps
+     - +68.7 ps
+     - +114.7 ps
+     - +64.6 ps
+     - +46.1 ps
+   * - hold slack
+     - +7.1 ps
+     - +8.7 ps
+     - +7.6 ps
+     - +8.7 ps
+     - +7.6 ps
+   * - static IR drop, worse rail
+     - 0.611%
+     - 0.489%
+     - 0.844%
+     - 0.489%
+     - 0.844%
+   * - mutants caught, all and control
+     - 96.7%, 100%
+     - 93.3%, 100%
+     - 96.7%, 85%
+     - 93.3%, 100%
+     - 93.3%, 80%
+   * - lines and branches covered
+     - 100%, 100%
+     - 99.6%, 99.2%
+     - 99.8%, 99.6%
+     - 99.6%, 99.2%
+     - 99.7%, 99.3%
+   * - cells added, resized, moved (ECO goals: 200 added or resized, 400 moved)
+     - not applicable
+     - not applicable
+     - not applicable
+     - 65, 0, 0
+     - 177, 0, 0
+   * - DRC markers judged, stock markers not judged
+     - 0, 15,290
+     - 0, 16,569
+     - 0, 138,582
+     - 0, 16,603
+     - 0, 138,774
+
+The excerpts of the sign-off reports are in ``runs/excerpts/release-1_*.txt``.
+
+What was not run
+----------------
+
+* ``make handoff`` was run in the main build folder on the same layouts (the manifests list 27 view files for each
+  revision and the ECO revision's 10 source files), not in the release run's folder.
+* The top's drc covers 260 of its 1,296 windows in each sign-off run; runs drc-2 and drc-3 drew others on the base
+  top only.
