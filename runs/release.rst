@@ -64,9 +64,9 @@ The recorded 30.6 mW came from run eco-12 in the main build folder, where no sig
 as it then stood, so the power there counted the banks by their Liberty views alone (the same run failed
 ``levels`` for that reason). In the release run every level is judged in one folder, and the ECO top's power is
 150.16 mW, against 150.12 mW for the base top. The record was wrong, not the layout. Release 1.0 is therefore not
-signed off yet: the row must be renewed from a run in a complete build folder (``signoff run
-signoff/llc_slice_eco.toml --only power --record``, started in the release run's folder after it ended), and the
-ECO top's release run repeated. The base layouts are those of clean-1 and clean-2: the final DEFs of the
+signed off yet. Run power-1, ``signoff run signoff/llc_slice_eco.toml -j 14 --only power --record`` in the release
+run's folder after it ended, renewed the row to 150.16 mW (``SIGNOFF PARTIAL``, power passed). The ECO top's
+release run on the renewed record (release-2) was started after that. The base layouts are those of clean-1 and clean-2: the final DEFs of the
 bank, the tag partition and the top have the same SHA-256 sums as in the main build folder, and so have the ECO
 layouts of runs eco-10 to eco-12, built there at eight threads against eleven here.
 

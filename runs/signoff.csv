@@ -47,7 +47,7 @@ llc_slice_eco,hold_slack_ns,0.00764
 llc_slice_eco,max_delays_ns,1.25
 llc_slice_eco,multicycles,15
 llc_slice_eco,period_ns,1.25
-llc_slice_eco,power_mw,30.6002
+llc_slice_eco,power_mw,150.163
 llc_slice_eco,setup_slack_ns,0.046106
 llc_slice_eco,synth_cells,20693
 llc_slice_eco,timed_endpoints,43981
