@@ -1098,7 +1098,12 @@ Results
 ~~~~~~~
 
 The runs below used the patches of this revision on the RTL and bench of commit 2066ac1, with Verilator 5.046 unless
-another simulator is named. Run names are those of the run table.
+another simulator is named. Run names are those of the run table. They tested the first form of change b, in which
+a flag overrode the grant. The revision as built holds the other banks' timers instead (*ECO revision*). For it,
+``make eco-cross`` passed again (matched pairs pass, mixed pairs fail, and ``one_fill``, ``ninth_cycle`` and
+``count_clears`` each fail on their bad input), and the release run release-1 gave the ECO top 93.3% of mutants
+caught (80% in control logic), 99.66% of lines and 99.27% of branches. Its survivors and unreached items were not
+listed again, so the two tables below name the first form's.
 
 .. list-table::
    :header-rows: 1
