@@ -8,8 +8,8 @@ Release 1.0 delivers the LLC slice in two revisions, each as GDS, LEF abstract, 
 netlist, parasitics and the SDC of each mode for every level, written by ``make handoff`` (see *Integration
 notes*). The README names the commit and the sign-off run behind the release. Its release run (release-1, on
 commit 3ae3f69) passed every level of both revisions but one recorded figure of the ECO top, which came from an
-incomplete build folder. Until that level's release run is repeated on a renewed record, the release is a
-candidate.
+incomplete build folder. With that figure renewed, the ECO top's release run in the same folder (release-2) passed
+too.
 
 Base revision
 ~~~~~~~~~~~~~

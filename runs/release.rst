@@ -65,8 +65,12 @@ as it then stood, so the power there counted the banks by their Liberty views al
 ``levels`` for that reason). In the release run every level is judged in one folder, and the ECO top's power is
 150.16 mW, against 150.12 mW for the base top. The record was wrong, not the layout. Release 1.0 is therefore not
 signed off yet. Run power-1, ``signoff run signoff/llc_slice_eco.toml -j 14 --only power --record`` in the release
-run's folder after it ended, renewed the row to 150.16 mW (``SIGNOFF PARTIAL``, power passed). The ECO top's
-release run on the renewed record (release-2) was started after that. The base layouts are those of clean-1 and clean-2: the final DEFs of the
+run's folder after it ended, renewed the row to 150.16 mW (``SIGNOFF PARTIAL``, power passed). Run release-2 then
+repeated the ECO top's release run alone in the same folder, on the renewed record (``signoff run
+signoff/llc_slice_eco.toml -j 15 --release``): ``SIGNOFF PASS llc_slice_eco: 31 passed; not applicable: antenna,
+rebuilt, faults``, ``release`` true, drc in 1,953 s, every figure as in release-1 (excerpt in
+``runs/excerpts/release-2_llc_slice_eco.txt``). With it every configuration of both revisions has passed with the
+release bars on the build of one clean checkout of commit 3ae3f69, and release 1.0 is that commit. The base layouts are those of clean-1 and clean-2: the final DEFs of the
 bank, the tag partition and the top have the same SHA-256 sums as in the main build folder, and so have the ECO
 layouts of runs eco-10 to eco-12, built there at eight threads against eleven here.
 

@@ -135,3 +135,4 @@ release-1,llc_slice,signoff --release,the same run,114.7,0.0,7.6,0,0,6209.1,1222
 release-1,llc_tag_eco,signoff --release,the same run,64.6,0.0,8.7,0,0,5566.3,15049.4,46.9,release.rst
 release-1,llc_slice_eco,signoff --release (record failed on power_mw),the same run,46.1,0.0,7.6,0,0,6226.6,122276.0,76.1,release.rst
 power-1,llc_slice_eco,signoff --only power --record,release-1 build folder,not run,not run,not run,0,not run,not kept,122276.0,not kept,release.rst
+release-2,llc_slice_eco,signoff --release,release-1 build folder after power-1,46.1,0.0,7.6,0,0,6226.6,122276.0,76.1,release.rst
