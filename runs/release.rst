@@ -70,7 +70,8 @@ repeated the ECO top's release run alone in the same folder, on the renewed reco
 signoff/llc_slice_eco.toml -j 15 --release``): ``SIGNOFF PASS llc_slice_eco: 31 passed; not applicable: antenna,
 rebuilt, faults``, ``release`` true, drc in 1,953 s, every figure as in release-1 (excerpt in
 ``runs/excerpts/release-2_llc_slice_eco.txt``). With it every configuration of both revisions has passed with the
-release bars on the build of one clean checkout of commit 3ae3f69, and release 1.0 is that commit. The base layouts are those of clean-1 and clean-2: the final DEFs of the
+release bars on the build of one clean checkout of commit 3ae3f69, and release 1.0 is that commit. Its record file is the one that power-1 wrote, committed later as 167b68b;
+no other file differed from 3ae3f69 in that folder. The base layouts are those of clean-1 and clean-2: the final DEFs of the
 bank, the tag partition and the top have the same SHA-256 sums as in the main build folder, and so have the ECO
 layouts of runs eco-10 to eco-12, built there at eight threads against eleven here.
 
