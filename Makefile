@@ -245,14 +245,16 @@ $(1)-routed-picture: $(call level_dir,$(1))/images/final.png
 
 # Clock tree, timing and hold repair
 $(call stamp_rule,$(1),cts,$(call level_dir,$(1))/place.odb $(call level_sdc,$(1)) flow/scripts/cts.tcl \
-  flow/scripts/open.tcl flow/scripts/port_buffers.tcl flow/scripts/report.tcl $(wildcard $(HOOKS_DIR)/*.tcl),\
+  flow/scripts/open.tcl flow/scripts/scan_leaf_stitch.tcl flow/scripts/scan_enable.tcl flow/scripts/port_buffers.tcl \
+  flow/scripts/report.tcl $(wildcard $(HOOKS_DIR)/*.tcl),\
   $(PNR_VERSION) $(call routed_env,$(1),cts))
 $(call level_dir,$(1))/cts.odb: $(call level_dir,$(1))/cts.stamp
 	$$(call run_step,$(1),cts,env $(call routed_env,$(1),cts) $(PNR) flow/scripts/cts.tcl)
 
 # Global and detailed routing
 $(call stamp_rule,$(1),route,$(call level_dir,$(1))/cts.odb $(call level_sdc,$(1)) flow/scripts/route.tcl \
-  flow/scripts/open.tcl flow/scripts/port_buffers.tcl flow/scripts/report.tcl $(wildcard $(HOOKS_DIR)/*.tcl),\
+  flow/scripts/open.tcl flow/scripts/scan_enable.tcl flow/scripts/port_buffers.tcl flow/scripts/report.tcl \
+  $(wildcard $(HOOKS_DIR)/*.tcl),\
   $(PNR_VERSION) $(call routed_env,$(1),route))
 $(call level_dir,$(1))/route.odb: $(call level_dir,$(1))/route.stamp
 	$$(call run_step,$(1),route,env $(call routed_env,$(1),route) $(PNR) flow/scripts/route.tcl)

@@ -22,7 +22,10 @@ llc_bank_grid := $(llc_bank_straps)
 llc_bank_place := PLACE_DENSITY=0.40
 
 # Clock tree
-llc_bank_cts := CLOCK_BUFFER=BUFx12f_ASAP7_75t_SL MAX_SKEW=30 MAX_CLOCK_SLEW=50 SETUP_MARGIN=10 HOLD_MARGIN=10
+# The scan enable keeps a fifth of its slew limit in hand on placement estimates, and a tenth on global routes.
+llc_bank_cts := CLOCK_BUFFER=BUFx12f_ASAP7_75t_SL MAX_SKEW=30 MAX_CLOCK_SLEW=50 SETUP_MARGIN=10 HOLD_MARGIN=10 \
+  SCAN_ENABLE_SLEW_MARGIN=20
 
 # Routing
-llc_bank_route := ROUTE_ADJUSTMENTS="M2-M6 0.25" SETUP_MARGIN=10 HOLD_MARGIN=10 ROUTE_MAX_MISS=25
+llc_bank_route := ROUTE_ADJUSTMENTS="M2-M6 0.25" SETUP_MARGIN=10 HOLD_MARGIN=10 ROUTE_MAX_MISS=25 \
+  SCAN_ENABLE_SLEW_MARGIN=10

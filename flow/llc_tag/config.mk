@@ -22,7 +22,10 @@ llc_tag_grid := $(llc_tag_straps)
 llc_tag_place := PLACE_DENSITY=0.55
 
 # Clock tree
-llc_tag_cts := CLOCK_BUFFER=BUFx12f_ASAP7_75t_SL MAX_SKEW=30 MAX_CLOCK_SLEW=50 SETUP_MARGIN=10 HOLD_MARGIN=10
+# The scan enable keeps a fifth of its slew limit in hand on placement estimates, and a tenth on global routes.
+llc_tag_cts := CLOCK_BUFFER=BUFx12f_ASAP7_75t_SL MAX_SKEW=30 MAX_CLOCK_SLEW=50 SETUP_MARGIN=10 HOLD_MARGIN=10 \
+  SCAN_ENABLE_SLEW_MARGIN=20
 
 # Routing
-llc_tag_route := ROUTE_ADJUSTMENTS="M2-M6 0.25" SETUP_MARGIN=10 HOLD_MARGIN=10 ROUTE_MAX_MISS=25
+llc_tag_route := ROUTE_ADJUSTMENTS="M2-M6 0.25" SETUP_MARGIN=10 HOLD_MARGIN=10 ROUTE_MAX_MISS=25 \
+  SCAN_ENABLE_SLEW_MARGIN=10

@@ -10,6 +10,16 @@ set block [ord::get_db_block]
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFER) -root_buf $::env(CLOCK_BUFFER) \
   -max_skew $::env(MAX_SKEW) -max_slew $::env(MAX_CLOCK_SLEW)
 
+# Stitch the scan chains again by clock leaf
+# Placement stitched them by location, before the tree existed, so consecutive flops sat on different leaves and
+# most hops needed hold buffers. In the order of a walk of the tree, only the hops between leaves can.
+if {$::env(SCAN_CHAINS) > 0} {
+  source flow/scripts/scan_leaf_stitch.tcl
+}
+
+# Buffer the scan enable
+source flow/scripts/scan_enable.tcl
+
 # Time against the built tree
 # The port budgets count from the mean clock arrival at the registers, which exists only now.
 estimate_parasitics -placement

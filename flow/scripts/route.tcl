@@ -18,6 +18,7 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
+source flow/scripts/scan_enable.tcl
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
