@@ -20,10 +20,11 @@ llc_slice_place := PLACE_DENSITY=0.50
 # Clock tree
 # The partitions' timing models carry their own tree's latency at the clk pin, and the builder clocks each
 # partition that much earlier than the top's registers. The scan enable keeps a fifth of its slew limit in hand
-# on placement estimates, and a tenth on global routes.
+# on placement estimates, and a tenth on global routes. The top's constraints time scan_en in the flow, so only
+# the cells of its tree are held.
 llc_slice_cts := CLOCK_BUFFER=BUFx12f_ASAP7_75t_SL MAX_SKEW=30 MAX_CLOCK_SLEW=50 SETUP_MARGIN=10 HOLD_MARGIN=10 \
-  SCAN_ENABLE_SLEW_MARGIN=20
+  SCAN_ENABLE_SLEW_MARGIN=20 SCAN_ENABLE_HOLD=cells
 
 # Routing
 llc_slice_route := ROUTE_ADJUSTMENTS="M2-M7 0.25" SETUP_MARGIN=10 HOLD_MARGIN=10 ROUTE_MAX_MISS=25 \
-  SCAN_ENABLE_SLEW_MARGIN=10
+  SCAN_ENABLE_SLEW_MARGIN=10 SCAN_ENABLE_HOLD=cells

@@ -40,12 +40,18 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(SCAN_ENABLE_SLEW_MARGIN)
 
 # Hold the tree as repaired
-# Timing repair may otherwise downsize or remove its cells, since no timed path runs through them.
+# Timing repair may otherwise downsize or remove its cells, since no timed path runs through them. Where the
+# flow's constraints time scan_en (SCAN_ENABLE_HOLD=cells), its nets stay free, so that hold repair can pad the
+# paths to registers that are clocked late, such as the AXI4-Lite slave's on clk_axi.
 lassign [scan_enable_tree $block] nets repeaters
-foreach object [concat $nets $repeaters] {
+set held $repeaters
+if {![info exists ::env(SCAN_ENABLE_HOLD)] || $::env(SCAN_ENABLE_HOLD) ne "cells"} {
+  set held [concat $nets $repeaters]
+}
+foreach object $held {
   $object setDoNotTouch 1
 }
-puts "scan enable: [llength $repeaters] repeaters on [llength $nets] nets held"
+puts "scan enable: [llength $repeaters] repeaters on [llength $nets] nets, [llength $held] objects held"
 
 # Restore the mode's case analysis
 read_sdc $::env(SDC_FILE)
