@@ -182,7 +182,7 @@ $(call level_dir,$(1))/place.odb: $(call level_dir,$(1))/place.stamp
 
 # Views for the level above
 $(call stamp_rule,$(1),views,$(call view_inputs,$(1)) $(call level_sdc,$(1)) flow/scripts/views.tcl \
-  flow/scripts/open.tcl $(wildcard $(HOOKS_DIR)/abstract.tcl) $(foreach corner,$(CORNERS),$(call level_libs,$(1),$(corner))),\
+  flow/scripts/open.tcl flow/scripts/abstract_pins.tcl $(wildcard $(HOOKS_DIR)/abstract.tcl) $(foreach corner,$(CORNERS),$(call level_libs,$(1),$(corner))),\
   $(PNR_VERSION) $(call pnr_env,$(1),views,slow) VIEW_SOURCE=$(call view_source,$(1)))
 $(call level_dir,$(1))/views/$(1).lef: $(call level_dir,$(1))/views/$(1)_slow.lib
 	@test -f $$@ || { echo "$(1): the slow view session wrote no abstract, remove $$< and rerun"; exit 1; }

@@ -73,7 +73,7 @@ $(call eco_dir,$(1))/final.gds: $(call eco_dir,$(1))/final.def flow/scripts/gds.
 # Views for the level above, one session per corner
 $(foreach corner,$(CORNERS),
 $(call eco_dir,$(1))/views/$(1)_$(corner).lib: $(call eco_dir,$(1))/final.odb $(call eco_dir,$(1))/final.spef \
-  flow/scripts/views.tcl $(wildcard $(HOOKS_DIR)/abstract.tcl)
+  flow/scripts/views.tcl flow/scripts/abstract_pins.tcl $(wildcard $(HOOKS_DIR)/abstract.tcl)
 	$$(call run_step,$(1)_eco,views_$(corner),env $(call eco_view_env,$(1),$(corner)) VIEW_SOURCE=final \
 	  $(PNR) flow/scripts/views.tcl)
 )

@@ -68,7 +68,7 @@ define handoff_level_rules
 # They are no prerequisites, so that a missing one stops the hand-off here instead of starting the level's flow.
 $(call handoff_work,$(1),$(2))/sources.stamp: FORCE
 	@scripts/handoff_sources.sh $$@ '$(PNR_VERSION) $(PLATFORM_DIR) $(DONT_USE_PNR) $(CORNERS) $(MODES)' $(1) $(2) \
-	  $(call handoff_source,$(1),$(2)) -- flow/scripts/handoff.tcl flow/scripts/open.tcl $(wildcard $(HOOKS_DIR)/abstract.tcl) $(call level_sdc,$(2)) \
+	  $(call handoff_source,$(1),$(2)) -- flow/scripts/handoff.tcl flow/scripts/open.tcl flow/scripts/abstract_pins.tcl $(wildcard $(HOOKS_DIR)/abstract.tcl) $(call level_sdc,$(2)) \
 	  $(foreach corner,$(CORNERS),$(call corner_libs,$(KIT_CORNER_$(corner))))
 
 # Copy the layout, netlist and parasitics

@@ -15,16 +15,25 @@ llc_slice_floorplan := CHANNEL=10 TAG_CHANNEL=12 MAX_CHANNEL=12 KEEPOUT=2 BAND=1
   OUTLINE_LATTICE=1.728 OUTLINE_LATTICE_Y=4.32 DIE_WIDTH=808.704 DIE_HEIGHT=151.2
 
 # Placement
-llc_slice_place := PLACE_DENSITY=0.50
+# Every tied pin gets its own tie cell, a micron from it where the rows allow. The synthesized netlist has one tie
+# cell of each value, and the tree of buffers behind it ran up to bank 3's return-bus inputs, which the top ties
+# to zero. Setup is repaired at placement too. The AXI4-Lite read-data registers sit 600 um from their pins, and
+# on the placement views of the partitions the buffers of design repair alone missed their output budget.
+llc_slice_place := PLACE_DENSITY=0.50 TIE_SEPARATION=1 PLACE_SETUP_MARGIN=10
 
 # Clock tree
 # The partitions' timing models carry their own tree's latency at the clk pin, and the builder clocks each
-# partition that much earlier than the top's registers. The scan enable keeps a fifth of its slew limit in hand
-# on placement estimates, and a tenth on global routes. The top's constraints time scan_en in the flow, so only
-# the cells of its tree are held.
+# partition that much earlier than the top's registers. The scan enable and test_mode keep a fifth of their slew
+# limit in hand on placement estimates, and a tenth on global routes. The top's constraints time scan_en in the
+# flow, so only the cells of its tree are held. Hold repair pads with the delay cells.
 llc_slice_cts := CLOCK_BUFFER=BUFx12f_ASAP7_75t_SL MAX_SKEW=30 MAX_CLOCK_SLEW=50 SETUP_MARGIN=10 HOLD_MARGIN=10 \
-  SCAN_ENABLE_SLEW_MARGIN=20 SCAN_ENABLE_HOLD=cells
+  SCAN_ENABLE_SLEW_MARGIN=20 SCAN_ENABLE_HOLD=cells TEST_CONTROL_TREES="scan_en test_mode" \
+  HOLD_CELLS="HB*xp67_ASAP7_75t_R" ESTIMATE_RULES=1 HOLD_PAD_MISSED_ONLY=1
 
 # Routing
+# Design repair on the global routes keeps to the limits alone and adds no buffers against crosstalk, which no
+# limit asks for and which no level analyses.
 llc_slice_route := ROUTE_ADJUSTMENTS="M2-M7 0.25" SETUP_MARGIN=10 HOLD_MARGIN=10 ROUTE_MAX_MISS=25 \
-  SCAN_ENABLE_SLEW_MARGIN=10 SCAN_ENABLE_HOLD=cells
+  SCAN_ENABLE_SLEW_MARGIN=10 SCAN_ENABLE_HOLD=cells TEST_CONTROL_TREES="scan_en test_mode" \
+  HOLD_CELLS="HB*xp67_ASAP7_75t_R" ESTIMATE_RULES=1 HOLD_PAD_MISSED_ONLY=1 \
+  CROSSTALK_REPAIR=0

@@ -96,10 +96,12 @@ $(addprefix bench-,$(LEVELS)): bench-%:
 
 # Continuous integration
 # The steps run in this order, each as its own make call, and the first failure ends the run. The top is placed on
-# the views of the placed partitions, which CI does not route.
+# the views of the placed partitions, which CI does not route, and its placement must come within 5% of the core
+# period of meeting setup.
 CI_STEPS := $(addprefix bench-,$(LEVELS)) floorplan-check-fails stage-check-fails \
   llc_tag-place llc_bank-place $(addprefix stage-check-,$(PARTITIONS)) $(addprefix equiv-,$(PARTITIONS)) equiv-fails \
-  llc_slice-place $(addprefix floorplan-check-,$(LEVELS)) supply-check $(addprefix early-,$(LEVELS))
+  llc_slice-place place-slack-llc_slice place-slack-fails $(addprefix floorplan-check-,$(LEVELS)) supply-check \
+  $(addprefix early-,$(LEVELS))
 
 ci:
 	@passed=0; \

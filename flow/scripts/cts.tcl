@@ -43,7 +43,14 @@ close $listing
 
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Pad hold with delay cells
+# The delay cells are barred elsewhere because they drive long wires badly, and are freed for hold repair alone.
+if {[info exists ::env(HOLD_CELLS)]} {
+  unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$hold_repair_options
+set_dont_use $::env(DONT_USE)
 
 # Buffer the inputs that repair left bare
 source flow/scripts/port_buffers.tcl

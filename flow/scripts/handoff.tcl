@@ -29,6 +29,10 @@ if {$view eq "model"} {
     } else {
       write_abstract_lef -bloat_occupied_layers $::abstract_file
     }
+    if {[info exists ::abstract_edge]} {
+      source flow/scripts/abstract_pins.tcl
+      abstract_pins $::abstract_file $::abstract_edge
+    }
     puts "handoff: abstract of $level"
   }
 } elseif {$view eq "sdc"} {

@@ -60,4 +60,7 @@ set_wire_rc -clock -layer M5
 
 # Bar cells
 set_dont_use $::env(DONT_USE)
+
+# Hold repair options of the layout tool, if its hook gives any
+set hold_repair_options {}
 run_hook open

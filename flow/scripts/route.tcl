@@ -17,10 +17,18 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 # Repair on the global routes
 global_route -start_incremental
 estimate_parasitics -global_routing
+run_hook route_repair
 repair_design
 source flow/scripts/scan_enable.tcl
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Pad hold with delay cells
+# The delay cells are barred elsewhere because they drive long wires badly, and are freed for hold repair alone.
+if {[info exists ::env(HOLD_CELLS)]} {
+  unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$hold_repair_options
+set_dont_use $::env(DONT_USE)
 
 # Buffer the inputs that repair left bare
 source flow/scripts/port_buffers.tcl

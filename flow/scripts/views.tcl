@@ -35,5 +35,9 @@ if {$corner eq "slow"} {
   } else {
     write_abstract_lef -bloat_occupied_layers $::abstract_file
   }
+  if {[info exists ::abstract_edge]} {
+    source flow/scripts/abstract_pins.tcl
+    abstract_pins $::abstract_file $::abstract_edge
+  }
   puts "views: abstract of $level"
 }
