@@ -98,7 +98,7 @@ if {$mode eq "flow"} {
   # In shift, clk_axi is clk through the divider's gate, and these inputs count from clk's mean arrival, which the
   # slave's registers behind the gate trail. The flow holds them against that arrival too, so that hold repair
   # covers both modes, and 15 ps harder, because its estimates on the global routes read these paths about 11 ps
-  # better than extraction does (run int-1: +10.3 ps on the global routes, -1.1 ps extracted in shift at FF).
+  # better than extraction does (run merge-1: +10.3 ps on the global routes, -1.1 ps extracted in shift at FF).
   set_input_delay {*}$core_outside -min -15 -add_delay $axi_inputs
 }
 set_output_delay {*}$axi_outside -max 1200 $axi_outputs
