@@ -77,7 +77,8 @@ Stages
      - ``grid.odb``
    * - place
      - ``flow/scripts/place.tcl``
-     - timing-driven global placement, scan stitch, port buffers, design repair, detailed placement, reports
+     - timing-driven global placement, scan stitch, port buffers, design repair, setup repair where the level sets
+       a margin, detailed placement, reports
      - ``place.odb``, ``place.def``
    * - cts
      - ``flow/scripts/cts.tcl``
@@ -337,7 +338,11 @@ Partition views
 
 The views stage writes the abstract with the partition's shapes as drawn within 0.5 um of its edge, and the rest
 of each used layer merged into blockages. An abstract with every used layer blocked whole covered the pins too,
-and the top's router then landed its pin vias on that blockage. The floorplan is the stage that reads the
+and the top's router then landed its pin vias on that blockage. The shapes in that band are written exactly, not
+grown before merging, because grown shapes merged each row of pins into one blockage over the pins, at which the
+top's router left spacing violations. A pin's own wire within the band then becomes part of the pin
+(``flow/scripts/abstract_pins.tcl``), because as a blockage it stands at the pin's line end as another net's
+metal, which the routing check of sign-off marks. The floorplan is the stage that reads the
 abstracts, so a new abstract reruns the top from its floorplan. The timing models are written one corner per session, with only that corner's Liberty loaded and from
 the constraints without their driving cells (``PARTITION_VIEW``), so that the top does not count a port driver
 twice. By default the views come from the routed partition, with its built tree and extracted parasitics, which
@@ -353,10 +358,54 @@ The top runs through the same stages. Its own files are ``flow/llc_slice/config.
 ``pdn.tcl`` and ``constraints/llc_slice.sdc``. Its synthesis reads the partitions' slow views, and its layout
 stages their abstracts and the timing models of the corner in use, so a new partition view reruns the top.
 
+The top's placement also repairs setup, with a margin of 10 ps (``PLACE_SETUP_MARGIN``). Design repair alone
+buffers for slew, and on the placement views the paths from the AXI4-Lite read-data registers to their pins then
+missed their budget by up to 326 ps (top-place-1). CI fails a placement of the top whose worst setup slack is
+below -62.5 ps, 5% of the core period (``make place-slack-llc_slice``).
+
 The top's clock tree is built with the same buffer, skew bound and slew aim as a partition's. A routed
 partition's timing model gives the latency of its own tree at its ``clk`` pin (133 to 177 ps at the slow corner
 for the bank), and the tree builder counts that latency, so each partition's ``clk`` pin is reached that much
 earlier than the top's registers. Routing runs on M2 to M7.
+
+The top's hold repair differs from a partition's in three settings of its clock tree and routing stages, which
+keep its hold cells down (see the specification's clock tree budget of the top for why every mesh input needs
+delay):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Meaning
+     - Top
+   * - ``HOLD_CELLS`` (cts, route)
+     - cells that hold repair alone may use; they stay barred for every other repair, because they drive long
+       wires badly
+     - ``HB*xp67_ASAP7_75t_R``
+   * - ``ESTIMATE_RULES`` (cts, route)
+     - 1 has the wire estimates follow the platform's extraction rules, through the tool hook ``open``
+     - 1
+   * - ``HOLD_PAD_MISSED_ONLY`` (cts, route)
+     - 1 has hold repair pad only the ends that miss its margin, through the tool hook ``open``
+     - 1
+
+At the top, ``test_mode`` gets the scan enable's treatment as well (``TEST_CONTROL_TREES``). Case analysis holds
+it in every mode, so the repairs would otherwise see a slew of a few picoseconds on its nets and size its cells for
+area. Its tree is repaired at its real slew and held whole. The scan enable's tree keeps only its cells held at the
+top (``SCAN_ENABLE_HOLD=cells``), so that hold repair can pad its paths to the AXI4-Lite slave's late registers.
+
+Synthesis leaves one tie cell of each value, and its nets reach bank 3's return-bus inputs, which the top ties to
+zero, the partitions' bank numbers and a few outputs. After the scan stitch the placement stage gives every tied
+pin a tie cell of its own (``TIE_SEPARATION``), as near as the rows allow. For bank 3's east edge that is the
+west side of the east end, 10 um from the pins, since the channels have no rows.
+
+In the flow the AXI4-Lite inputs also get the hold relation of scan shift, in which they count from the
+registers on ``clk``.
+
+Design repair on the global routes keeps to the slew, capacitance and fanout limits alone. The router's own
+repair would also buffer some 5,000 nets into or over the partitions as a precaution against crosstalk, which no
+limit asks for, and ``CROSSTALK_REPAIR=0`` leaves that out through a hook (Implementation tools, Files). The
+setting is kept in the routed database, so the final stage and the ECO stage on that database keep it too.
 
 ECO stages
 ----------
@@ -448,5 +497,5 @@ Continuous integration
 
 ``make ci`` runs the steps of ``CI_STEPS`` in order, each as its own make call, and stops at the first failure.
 They are the bench and mutant runs of the three levels, the checks that must fail on their bad inputs, the placed
-partitions with their stage checks and equivalence jobs, the placed top, the floorplan and supply checks, and the
-early sign-off of every level. The bench and mutant runs take most of the time.
+partitions with their stage checks and equivalence jobs, the placed top with its slack check, the floorplan and
+supply checks, and the early sign-off of every level. The bench and mutant runs take most of the time.

@@ -25,7 +25,7 @@ level's final layout, the signed-off one of each revision, and nothing in a view
      - the final stage's GDS
    * - ``LEVEL.lef``
      - abstract: outline, pins, supply straps, and the rest of each used layer as blockage, with shapes within
-       0.5 um of the edge as drawn
+       0.5 um of the edge as drawn and a pin's own metal there in the pin
      - written from the final database
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - timing model at SS, TT and FF in the ``func`` mode

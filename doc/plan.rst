@@ -135,6 +135,58 @@ through the tag partition (12 to 23) and four through each bank (bank *n* has ch
 The plan's four chains a level could not hold the tag partition's and the top's flops (about 7,900 and 9,350)
 under the limit, so those two levels have twelve each.
 
+Clock tree budget of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's insertion delay is set by the banks. Each bank's ``clk`` pin carries the latency of the bank's own tree,
+and the top's registers are balanced with the registers inside the banks, so the top's registers are reached
+about 300 ps after the ``clk`` pin at the fast corner and about 430 ps at the slow corner (run hold-s5, extracted).
+What the tree can still choose is its skew, and the mesh inputs bound it.
+
+A mesh input has a minimum input delay of 0 ps from the mean clock arrival, which the constraints take at the
+register nearest that mean (the reference register). The timer credits no clock path that the reference register
+and the capture register share, so both 5% derates act on the whole insertion delay and not only beyond the
+point where the two paths divide. With *L* the insertion delay at the reference register, *s* the capture
+register's latency beyond it, *d* the delay from the pin to the register, *u* the hold uncertainty of 10 ps and
+*t*\ :sub:`h` the register's hold time, the hold slack of a mesh input is:
+
+.. math::
+
+   \mathrm{slack} = 0.95\,(L + d) - 1.05\,(L + s) - u - t_h = 0.95\,d - 0.10\,L - 1.05\,s - u - t_h
+
+Hold binds at the fast corner. There *L* is 300 ps, the input buffer gives *d* about 15 ps and the scan flop needs
+about 6 ps, so a mesh input misses hold by 32 ps at *s* = 0 and by another 1.05 ps for each picosecond of skew. At
+the slow corner the same paths keep more than 40 ps, because the flop's hold time is negative there. Every mesh
+input that goes straight to its register therefore needs delay whatever the tree does, and the budget decides how
+much:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term at the fast corner
+     - Value
+   * - derates on the insertion delay, 0.10 *L*
+     - 30 ps
+   * - uncertainty and hold time, *u* + *t*\ :sub:`h`
+     - 16 ps
+   * - input buffer, 0.95 *d*
+     - -14 ps
+   * - hold repair's margin
+     - 10 ps
+   * - delay to add at *s* = 0
+     - 42 ps
+   * - two delay cells (HB3xp67, about 30 ps each)
+     - 60 ps
+   * - skew left for the capture registers, (60 - 42) / 1.05
+     - 17 ps
+
+The tree is built with its skew bounded to 30 ps at the slow corner (``MAX_SKEW``). In run hold-s5 the capture
+register of ``mesh_wdat_data[116]`` is reached 16 ps after the reference register at the fast corner and 19 ps at
+the slow corner, within this budget, and the mesh inputs that need delay have about two delay cells each. One cell
+each would need 0.10 *L* + 1.05 *s* under 18 ps, an insertion delay under 180 ps at the fast corner with no skew,
+which the banks' latency rules out. Each 100 ps of insertion delay at the fast corner costs every mesh input 10 ps
+of added delay.
+
 Main sizes
 ----------
 

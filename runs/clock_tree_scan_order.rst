@@ -1,14 +1,13 @@
 Clock trees and scan order by clock leaf
 ========================================
 
-Status: not adopted. The committed flow still stitches the chains after global placement. Runs int-1 and int-2
-put these changes into the main build, with the delay cells kept barred and design repair on the global routes
-given ``-case_ports``. In int-1 the east end's changes of ``runs/top_east_end.rst`` were added as well, and the
-top's detailed routing left nine shorts beside bank 3's north-east corner, so the extraction stopped. In int-2,
-without them, the top routed with one router violation (M5 spacing at a tag pin), setup +58.5 ps and 5,424 hold
-buffers (22 on scan paths, 3,900 on mesh inputs), but sign-off's electrical check of the tag (``--only
-electrical,slack,routing``) failed on 41 scan-enable pins (0.4657 ns against 0.32 ns at ``release_event``), as in
-clock-12. The slew of the scan-enable tree after the stitch is the next item to fix.
+Status: adopted. Every level stitches its chains by clock leaf after the tree (see the record *Scan chains by
+clock leaf and the scan-enable tree*). The top's first build with it, at commit ec91c66, stopped in routing on the
+scan enable's hold, and commit 95378db built it with 5,483 hold cells. Runs hold-s1 to hold-s5 took the top's hold
+cells to 1,262 (hold-s5, on 95378db), against 6,992 in the signed-off layout. Merged with the route-stage and
+placement changes of the other closure records, the flow of commit 50b3fbd (run merge-4) leaves 1,249, with hold
+met at SS and FF in both modes and setup at +128.2 ps (see the section on the merged flow at the end). The
+partitions' layouts are the same as those built at commit ec91c66.
 
 Runs clock-1 to clock-11 took all three levels from placement through the clock tree, routing and the final stage,
 with ``make THREADS=3 llc_tag-final llc_bank-final llc_slice-final`` in a build folder of their own, from the
@@ -382,3 +381,371 @@ drop figures are not comparable with a whole run.
 bank, the tag and the top's 40 chains), the four-state reset runs pass, and the three checks that must fail on
 their bad inputs did. There is no ``gatesim-fails`` target; those three proofs are part of ``make gatesim``. The
 bank's whole sign-off was not run.
+
+The top with the leaf stitch
+----------------------------
+
+Runs hold-s1 to hold-s5 built the top with ``make llc_slice-final`` (``THREADS=4``, 2 in hold-s5) in a build folder
+of their own, seeded with the build of every level at commit ec91c66. Hold-s1 to hold-s4 ran on ec91c66 and hold-s5
+on commit 95378db, which leaves the scan enable's nets free at the top, with the changes below. The partitions'
+stages ran again wherever a shared script changed, and wrote the same layouts (their final DEFs have the checksums
+of the ec91c66 build), so only the top changed. A top run takes about seven minutes. The hold cells are counted in
+``final.v`` by ``flow/scripts/hold_buffers.py``. The timing figures are the flow's final reports (OpenROAD on
+extracted parasitics), which rest on the partitions' timing models and the typical-only SRAM views, so they are
+estimates. The excerpts of the layout tool's logs that these paragraphs draw on are in the tools' folder of log
+excerpts, under ``llc_slice_hold.txt``.
+
+Why the top stopped in routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's build at ec91c66 stopped before detailed routing:
+
+.. code-block:: text
+
+   route: global routes give setup 117.0 ps, hold -109.0 ps
+
+The failing end is the scan-enable pin of ``u_axi.access_read_address[8]``. The flow times ``scan_en`` against
+``clk``, and the AXI4-Lite slave's registers are clocked behind the divider's clock gate, whose own tree reaches
+them late. On the global routes of that build, at FF:
+
+.. code-block:: text
+
+   310.9 ^ u_evict.gen_buffer[0].stored_data[101]$_DFF_P_/CLK   (reference register, early)
+   346.2 v u_axi.access_read_address[8]$_DFF_P_/SE             (two repeaters from the east edge)
+   427.3 ^ u_axi.access_read_address[8]$_DFF_P_/CLK            (capture, late)
+   -96.8   slack (VIOLATED)
+
+The scan-enable tree was held don't-touch once it was repaired, so hold repair could not delay it and left the end
+as it was. Hold-s1 to hold-s4 left the net from the port to the tree's root free, and hold repair put four to six
+delay cells there. Commit 95378db leaves every net of the tree free at the top (``SCAN_ENABLE_HOLD=cells``) and holds its
+cells alone. Its own build routed with 5,483 hold cells, and hold-s5 takes that form.
+
+Hold-s1 then routed, but the shift mode failed hold at FF on the AXI4-Lite inputs (-20.4 ps at ``axi_araddr[10]``).
+In shift, ``clk_axi`` is ``clk`` through the divider's gate, and these inputs count from the mean arrival of
+``clk``, 72 ps ahead of the slave's registers (263.8 against 335.9 ps). The flow repairs hold in its own mode, in
+which they count from the mean arrival of ``clk_axi``, so it saw nothing to repair. The flow's constraints now also
+hold the AXI4-Lite inputs at 0 ps from the mean arrival of ``clk``, as shift does.
+
+Hold-s3 passed ``slack`` and ``parasitics`` in a partial sign-off, but failed ``electrical`` on ``test_mode``'s tree
+(``load_slew12337/A 0.4417 ns (at most 0.32)``), where an INVx1 drove two slew buffers over a long wire.
+``test_mode`` is held by case analysis in every mode, like the scan enable, so the repairs see a slew of a few
+picoseconds on its nets and size its cells for area. At the top, the scan-enable script now repairs and holds the
+``test_mode`` tree too (``TEST_CONTROL_TREES``): 29 repeaters in the tree stage and 43 after routing's repair in
+hold-s4. The partitions keep the scan enable alone.
+
+Where the hold cells came from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mesh inputs are held at 0 ps from the mean clock arrival, and OpenROAD credits no clock path that the port's
+reference register shares with the capture register. The derates then act on the whole insertion delay, about 300 ps
+at FF. From the extracted layout of hold-s3, at FF, against a path out of a bank that gets the credit:
+
+.. code-block:: text
+
+   285.4 ^ u_pool.gen_slot[1].gen_beat[0].stored_data[98]$_DFF_P_/CLK   (reference register, early)
+    14.7 v input5691/Y (BUFx2_ASAP7_75t_R)
+    32.2 v hold12150/Y (HB3xp67_ASAP7_75t_R)
+    31.9 v hold12151/Y (HB3xp67_ASAP7_75t_R)
+   333.2 ^ u_pool.beat_data[116]$_DFF_P_/CLK                            (capture, late)
+     0.0   clock reconvergence pessimism
+    15.6   slack (MET)
+
+   u_bank0 to u_return.line_data[28]:
+   -17.8   clock reconvergence pessimism
+    17.8   slack (MET)
+
+Without its two cells this input misses by 48.5 ps, so each mesh input that goes straight to its register needs
+about 50 ps of delay at FF, and 60 ps with the repair's 10 ps margin. The specification's clock tree budget of the
+top derives this. A BUFx2 adds 13 to 15 ps at FF, so the signed-off layout carried about five buffers on each of the
+652 mesh input bits (3,201 cells). The kit's delay cells HB3xp67 and HB4xp67 add 26 to 41 ps at FF. They were barred
+at every level because a weak cell that a repair puts on a long wire breaks the slew limit (clock-13's failure), so
+the top now frees ``HB*xp67_ASAP7_75t_R`` for its hold repair alone and bars them again right after it
+(``HOLD_CELLS``).
+
+The tree stage then padded each mesh input with two delay cells, but routing added 2,152 more in hold-s1. Two causes
+stood behind them. The stages estimated the wires from the platform's values rather than from the extraction rules.
+With the extraction rules read into the estimates of the tree and routing stages through a tool hook
+(``ESTIMATE_RULES``, as in clock-9), routing added 847 in hold-s2. The rest were padding of ends that met the
+margin. On the global routes of hold-s2, just before routing's hold repair, 12 ends at FF and none at SS were under
+the 10 ps margin, yet the repair added 847 cells. It padded ends that met the margin narrowly too, and sized 518
+input buffers into delay cells, after which 503 inputs needed a port buffer again. On the extracted layout of
+hold-s2 the mesh inputs kept 21 ps and more at FF (62 ps at the median), and 87 ps and more at SS. Hold repair now
+pads only the ends that miss its margin (``HOLD_PAD_MISSED_ONLY``, through the same hook). The margin stays 10 ps.
+Routing then added 12 to 15 cells in hold-s3 to hold-s5, and the 760 cells on paths out of the partitions in hold-s1
+(242 in hold-s2) went away with them.
+
+The tree itself was left as it was (BUFx12f, skew bounded to 30 ps at SS), which the budget allows. The tree builder
+reports that its own reserve for routing takes up that bound, and that about 58 ps would leave it room. A scratch
+run of the tree stage (hold-t1) with a 60 ps bound on the placement of ec91c66 left 2,838 hold cells at that stage
+against 2,980 and a tree skew of 52.6 ps against 40.9 ps, so the bound was kept. Another scratch run (hold-t2)
+repaired hold after detailed routing, on the layout tool's own extraction, instead of on the global routes. It added
+940 cells and was dropped.
+
+The precaution buffers of routing's design repair (``load_slew*``, 4,097 in hold-s5) do not set the hold count. Of
+the 1,262 hold cells of hold-s5, 1 has a pin on a net of one of them and none is driven by one. Routing added 15 of
+the 1,262.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class at the top
+     - top-route-5 (signed off)
+     - 95378db
+     - hold-s1
+     - hold-s2
+     - hold-s3
+     - hold-s4
+     - hold-s5
+   * - mesh inputs
+     - 3,201
+     - 3,567
+     - 1,818
+     - 1,773
+     - 1,232
+     - 1,235
+     - 1,231
+   * - from a partition into the top
+     - 570
+     - 857
+     - 760
+     - 242
+     - 0
+     - 0
+     - 0
+   * - scan paths, ``scan_in`` included
+     - 3,140
+     - 41
+     - 31
+     - 13
+     - 6
+     - 7
+     - 11
+   * - AXI4-Lite inputs and ``scan_en``
+     - 50
+     - 46
+     - 15
+     - 21
+     - 14
+     - 13
+     - 12
+   * - other functional paths
+     - 31
+     - 972
+     - 1,034
+     - 52
+     - 7
+     - 7
+     - 8
+   * - all
+     - 6,992
+     - 5,483
+     - 3,658
+     - 2,101
+     - 1,259
+     - 1,262
+     - 1,262
+
+The 95378db column is the top that commit built with the leaf stitch and none of the changes here. Hold repair also
+sized existing buffers into delay cells, which adds no cell: 509 in hold-s1, 527 in hold-s2 and 19 in hold-s3 to
+hold-s5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup, func SS (ps)
+     - Hold, func FF, SS (ps)
+     - Hold, shift FF, SS (ps)
+     - Cell area (um2)
+   * - 95378db
+     - leaf stitch, scan enable's nets free
+     - +119.6
+     - +10.0, +27.3
+     - +3.8, +27.3
+     - 6,291.3
+   * - hold-s1
+     - delay cells for hold repair, scan enable's root free
+     - +97.1
+     - +10.1, +27.3
+     - -20.4, +27.3
+     - 6,048.2
+   * - hold-s2
+     - estimates from the extraction rules, AXI4-Lite inputs held against ``clk`` in the flow
+     - +118.6
+     - +11.6, +22.2
+     - +11.6, +22.2
+     - 5,944.1
+   * - hold-s3
+     - hold repair pads the ends under the margin alone
+     - +111.3
+     - +8.2, +23.3
+     - +4.3, +23.3
+     - 5,870.5
+   * - hold-s4
+     - ``test_mode`` tree repaired and held
+     - +109.2
+     - +5.5, +28.2
+     - +4.8, +28.2
+     - 5,817.7
+   * - hold-s5
+     - hold-s4 on 95378db, whose scan-enable nets replace the free root
+     - +114.1
+     - +7.7, +27.7
+     - +1.4, +27.7
+     - 5,832.8
+
+The signed-off top (top-route-5) had setup +114.7 ps and hold +7.6 ps at FF. Hold at FF now ends under the 10 ps
+that repair aims at (+1.4 ps in shift on ``axi_araddr[9]`` and +7.7 ps in func on ``mesh_wdat_data[26]`` in
+hold-s5), because the estimates still give these few paths a little more hold slack than extraction does, and repair
+no longer pads ends that meet its margin on the estimates. Every router run left the one M5 spacing violation at the
+tag's south edge (x 19.27 um, y 69.12 um) seen since clock-6.
+
+Sign-off and scan shift
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Partial sign-offs ran with ``signoff run signoff/llc_slice.toml -j 2 --out build/signoff/RUN --only
+parasitics,electrical,slack,clocks``. The one on hold-s5 (run hold-s6) ended ``SIGNOFF PARTIAL llc_slice (not signed
+off): 4 passed``, with the figures ``setup_slack_ns=0.1141 hold_slack_ns=0.001427``. The signed-off top
+(signoff-15) had a clock latency of 420.8 ps, a skew of 22.8 ps and a port skew of 14.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - parasitics
+     - electrical
+     - slack
+     - clocks
+   * - hold-s3
+     - pass
+     - fail, 4 pins over on ``test_mode``'s tree (``load_slew12337/A 0.4417 ns``)
+     - pass, 42 of 42
+     - stopped before its end
+   * - hold-s4
+     - pass
+     - pass, 13 of 13
+     - pass, 42 of 42
+     - stopped, because the build of hold-s5 rewrote the layout under it
+   * - hold-s5
+     - pass
+     - pass, 13 of 13
+     - pass, 42 of 42: setup +114.1 ps (func, SS), hold +7.7 ps (func, FF) and +1.4 ps (shift, FF)
+     - pass, 13 of 13: clock latency 441.9 ps, skew 25.0 ps, port skew 16.4 ps, clock slew 35.9 ps
+
+``make THREADS=2 gatesim`` passed on the final netlists of hold-s3 and of hold-s5: every chain of every level shifts
+(``SCAN PASS`` for the bank's 4 chains, the tag's 12 and the top's 40, with 9,349 of the top's 9,349 scan flops on
+its chains), the four-state reset runs pass, and the three checks that must fail on their bad inputs did. The shift
+runs have no cell delays, so they prove the chains' order and connections, not their hold. ``make THREADS=2
+final-check-llc_slice`` passed 17 of 17 items on the final layout of hold-s5, among them ``chains``,
+``flops_on_chains`` and ``slvt_share`` (3.5%).
+
+What failed or was left open in these runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Hold at FF on the extracted top ends under the 10 ps that repair aims at: +1.4 ps in shift on the AXI4-Lite inputs
+  and +7.7 ps in func on mesh inputs (hold-s5). It is met, but the estimates still differ from extraction by several
+  picoseconds on these paths.
+* The mesh inputs keep about two delay cells each (1,231 of the 1,262), which the budget says is their floor at this
+  insertion delay. Hanging their capture registers on earlier branches of the tree was not tried, because each
+  ``beat_data`` register feeds the pool and fill buffer registers with little logic between, so those paths would
+  then need the delay instead.
+* The top's whole sign-off, its DRC and the partitions' sign-offs were not run on these layouts. CI's placed checks
+  and the early sign-off were not run.
+* The router left the known M5 spacing violation at the tag's south edge in every run.
+* The layout tool's own report at the end of the final stage reads hold -15.7 ps in hold-s3 (``scan_in[37]`` to bank
+  3), with no wire delay on the clock nets. OpenROAD's reports and sign-off's ``slack`` give +4.3 ps and more on the
+  same layout. The difference was not investigated.
+* Hold repair still sizes a few existing buffers into delay cells (19 in hold-s5). None of them broke a slew limit
+  in hold-s4 or hold-s5, but nothing prevents it.
+* The ECO stages, whose repairs run on this flow's layouts, were not run with the delay cells or the held
+  ``test_mode`` tree.
+* The skew of every mesh capture register against the reference register was not measured, only that of
+  ``u_pool.beat_data[116]``, which the specification's budget quotes.
+
+
+The merged flow
+---------------
+
+Runs merge-1 to merge-4 (``make THREADS=8 llc_slice-final`` in a build folder of their own, seeded with the
+partitions of commit 95378db) put the changes of hold-s5, of repair-s4 (``runs/top_route_repair.rst``), of
+east-s5 (``runs/top_east_end.rst``) and of pin-s3 (``runs/top_pin_access.rst``) together. Without the route
+stage's crosstalk buffers, merge-1 left the top with 1,276 hold cells and 32,187 instances, but its flow reports
+missed hold by 1.1 ps at FF in ``shift``:
+
+.. code-block:: text
+
+   Startpoint: axi_araddr[7] (input port clocked by clk)
+   Endpoint: u_axi.access_read_address[7]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+                              -1.1   slack (VIOLATED)
+
+The routing stage had read the same relation at +10.3 ps on the global routes. The slave's registers are clocked
+behind the divider's gate, and on that branch the layout tool's estimates and extraction give less delay than the
+extraction that the final reports and sign-off use. A hold repair on the routing stage's own extraction in the
+final stage (merge-2) found nothing under 5 ps there and was dropped. The flow's constraints now hold the AXI4-Lite
+inputs 15 ps harder than the shift relation (merge-3). Merge-4 adds the exact abstract edge, and routed with no
+violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-5 (signed off)
+     - main-2 (95378db)
+     - hold-s5
+     - merge-4 (50b3fbd)
+   * - hold cells
+     - 6,992
+     - 5,483
+     - 1,262
+     - 1,249
+   * - on mesh inputs
+     - 3,251
+     - 3,567
+     - 1,231
+     - 1,202
+   * - on scan paths and scan ports
+     - 3,140
+     - 62
+     - 11
+     - 12
+   * - from a partition into the top
+     - 570
+     - 857
+     - 0
+     - 0
+   * - other
+     - 31
+     - 997
+     - 20
+     - 35
+   * - instances
+     - 41,679
+     - 40,637
+     - not kept
+     - 31,295
+   * - setup, SS ``func`` (ps)
+     - +93.1
+     - +119.6
+     - +114.1
+     - +128.2
+   * - hold, worst of FF ``func`` and ``shift`` (ps)
+     - +8.7
+     - +3.8
+     - +1.4
+     - +4.7
+   * - router violations
+     - 0
+     - 1
+     - 1
+     - 0
+
+The figures are the flow's final reports. In merge-4, 99 existing buffers were also made delay cells. The mesh
+inputs keep about two delay cells a bit, as the clock tree budget of the specification derives, and the other 47
+cells lie on AXI4-Lite inputs (26), scan ports and paths (12), ``div_phase`` (2) and functional paths (7).
+In hold-s5 the scan enable's cells are counted with the AXI4-Lite inputs under other. The
+layouts of the clean-checkout run that signs this flow off are recorded in ``runs/clean_signoff.rst``.
+

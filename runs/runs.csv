@@ -136,3 +136,46 @@ release-1,llc_tag_eco,signoff --release,the same run,64.6,0.0,8.7,0,0,5566.3,150
 release-1,llc_slice_eco,signoff --release (record failed on power_mw),the same run,46.1,0.0,7.6,0,0,6226.6,122276.0,76.1,release.rst
 power-1,llc_slice_eco,signoff --only power --record,release-1 build folder,not run,not run,not run,0,not run,not kept,122276.0,not kept,release.rst
 release-2,llc_slice_eco,signoff --release,release-1 build folder after power-1,46.1,0.0,7.6,0,0,6226.6,122276.0,76.1,release.rst
+hold-t1,llc_slice,cts,placement of ec91c66 with a 60 ps skew bound (scratch tree stage),109.3,not kept,-46.0,not routed,not routed,not kept,122276.0,not kept,clock_tree_scan_order.rst
+hold-s1,llc_slice,final,working tree at ec91c66: delay cells for hold repair and the scan enable's root free,97.1,0.0,-20.4,0,1,6048.2,122276.0,75.9,clock_tree_scan_order.rst
+hold-t2,llc_slice,route,hold-s2 tree database with hold repaired after detailed routing (scratch),135.2,not kept,15.3,0,1,not kept,122276.0,not kept,clock_tree_scan_order.rst
+hold-s2,llc_slice,final,working tree at ec91c66: estimates from the extraction rules and AXI4-Lite inputs held against clk,118.6,0.0,11.6,0,1,5944.1,122276.0,75.8,clock_tree_scan_order.rst
+hold-s3,llc_slice,final,working tree at ec91c66: hold repair pads the ends under the margin alone,111.3,0.0,4.3,0,1,5870.5,122276.0,75.7,clock_tree_scan_order.rst
+hold-s4,llc_slice,final,working tree at ec91c66: test_mode tree repaired and held,109.2,0.0,4.8,0,1,5817.7,122276.0,75.7,clock_tree_scan_order.rst
+hold-s5,llc_slice,final,working tree at 95378db: the changes of hold-s4 with the scan enable's nets free,114.1,0.0,1.4,0,1,5832.8,122276.0,75.7,clock_tree_scan_order.rst
+hold-s6,llc_slice,signoff,hold-s5 layout with --only parasitics electrical slack clocks (all four passed),114.1,0.0,1.4,0,not run,5832.8,122276.0,75.7,clock_tree_scan_order.rst
+repair-s1,llc_slice,final,commit ec91c66 with the top's scan enable nets free; crosstalk precaution off on the global routes; one tie cell per pin,116.2,0.0,11.7,0,1,5697.5,122276.0,75.6,top_route_repair.rst
+repair-s1,llc_slice,signoff parasitics electrical slack clocks,repair-s1 layout,116.2,not kept,11.7,0,not run,5697.5,122276.0,75.6,top_route_repair.rst
+repair-s3,llc_slice,final,repair-s1 settings with the unloaded tie cells removed,129.1,0.0,-2.7,0,1,5915.0,122276.0,75.8,top_route_repair.rst
+repair-s3,llc_slice,signoff parasitics electrical slack (clocks stopped),repair-s3 layout,not kept,not kept,-2.7,0,not run,5915.0,122276.0,75.8,top_route_repair.rst
+repair-s4,llc_slice,final,repair-s3 settings with the shift hold relation of the AXI4-Lite inputs in the flow,77.1,0.0,11.8,0,1,5807.0,122276.0,75.7,top_route_repair.rst
+repair-s4,llc_slice,signoff parasitics electrical slack clocks,repair-s4 layout,77.1,not kept,11.8,0,not run,5807.0,122276.0,75.7,top_route_repair.rst
+east-s1,llc_slice,place,commit ec91c66 on placement views,-142.9,-490.1,17.6,not routed,not routed,5387.1,122276.0,75.3,top_east_end.rst
+east-s2,llc_slice,place,east-s1 with 95 port registers held at their pins (not adopted),-949.2,-14822.0,17.3,not routed,not routed,5383.8,122276.0,75.3,top_east_end.rst
+east-s3,llc_slice,place,east-s1 with the 36 output registers held at their pins (not adopted),-386.1,-4500.6,16.7,not routed,not routed,not kept,122276.0,not kept,top_east_end.rst
+east-s4,llc_slice,place,east-s3 with setup repair at placement (not adopted),-203.9,-1131.5,16.7,not routed,not routed,5382.7,122276.0,75.3,top_east_end.rst
+east-s5,llc_slice,place,east-s1 with setup repair at placement,122.4,0.0,17.6,not routed,not routed,5381.3,122276.0,75.3,top_east_end.rst
+east-s6,llc_slice,final,east-s5 settings and the scan enable's nets left free on routed views,134.8,0.0,11.8,0,1,6210.2,122276.0,76.0,top_east_end.rst
+east-s7,llc_slice,signoff parasitics electrical slack clocks (electrical failed),east-s6 layout,134.8,not kept,11.8,0,not run,6210.2,122276.0,76.0,top_east_end.rst
+east-s8,llc_slice,final,commit ec91c66 with the scan enable's nets left free on routed views,119.6,0.0,3.8,0,1,6291.3,122276.0,76.1,top_east_end.rst
+east-s9,llc_slice,signoff parasitics electrical,east-s8 layout,not run,not run,not run,0,not run,6291.3,122276.0,76.1,top_east_end.rst
+east-s10,llc_slice,route,east-s6 with the earlier trials' east-end region (stopped in detailed routing at 198 violations),48.9,not kept,11.1,2 edges short of tracks,not finished,5310.0,122276.0,75.3,top_east_end.rst
+east-s11,llc_slice,place,final scripts on placement views (same placement as east-s5),122.4,0.0,17.6,not routed,not routed,5381.3,122276.0,75.3,top_east_end.rst
+east-s12,llc_slice,place,final scripts on routed views (same placement as east-s6),136.6,0.0,18.5,not routed,not routed,5344.3,122276.0,75.3,top_east_end.rst
+east-s13,llc_slice,final,commit 95378db with setup repair at placement on routed views (same layout as east-s6),134.8,0.0,11.8,0,1,6210.2,122276.0,76.0,top_east_end.rst
+pin-s1,llc_slice,final,working tree at 95378db: partition abstracts with the edge band written exactly,53.5,0.0,-0.5,0,0,6209.7,122276.0,76.0,top_pin_access.rst
+pin-s2,llc_slice,signoff parasitics routing,pin-s1 layout (failed routing on end-of-line markers at partition pins),not run,not run,not run,0,6072,6209.7,122276.0,76.0,top_pin_access.rst
+pin-s3,llc_slice,final,working tree at 95378db: exact edge band with each pin's own edge metal in the pin,105.1,0.0,10.8,0,0,6233.2,122276.0,76.0,top_pin_access.rst
+pin-s4,llc_slice,signoff parasitics routing,pin-s3 layout,not run,not run,not run,0,0,6233.2,122276.0,76.0,top_pin_access.rst
+pin-s5,llc_tag,signoff routing,final layout of pin-s3 (unchanged since 95378db),not run,not run,not run,0,0,not kept,15049.4,not kept,top_pin_access.rst
+pin-s6,llc_bank,signoff routing,final layout of pin-s3 (unchanged since 95378db),not run,not run,not run,0,0,not kept,17915.9,not kept,top_pin_access.rst
+pin-s7,llc_slice,signoff macros,pin-s3 layout and partition views,not run,not run,not run,0,not run,6233.2,122276.0,76.0,top_pin_access.rst
+pin-s8,llc_slice,signoff slack electrical,pin-s3 layout,105.1,not kept,10.8,0,not run,6233.2,122276.0,76.0,top_pin_access.rst
+main-1,llc_slice,route,commit ec91c66 (scan chains by clock leaf at every level); stopped on hold -109.0 ps on the global routes (scan_en to the AXI4-Lite slave's SE pins),117.0,not kept,-109.0,0,not run,not kept,122276.0,not kept,scan_by_leaf.rst
+main-2,llc_slice,final,commit 95378db (scan enable's nets free at the top),119.6,0.0,10.0,0,1,6291.3,122276.0,76.1,scan_by_leaf.rst
+signoff-16,llc_bank,signoff,final layout of main-2 (commit 95378db) -j 2 whole run,9.5,not kept,9.2,0,0,1857.9,17915.9,not kept,scan_by_leaf.rst
+signoff-17,llc_tag,signoff,final layout of main-2 (commit 95378db) -j 2 whole run with --record,70.5,not kept,10.3,0,0,5475.8,15049.4,not kept,scan_by_leaf.rst
+merge-1,llc_slice,final,95378db with the changes of hold-s5 and repair-s4 and placement setup repair of east-s5 merged,64.4,0.0,-1.1,0,1,not kept,122276.0,not kept,clock_tree_scan_order.rst
+merge-2,llc_slice,final,merge-1 with a hold repair on the routing stage's extraction in the final stage (not adopted; the router left the tag pin violation),not kept,not kept,not kept,0,1,not kept,122276.0,not kept,clock_tree_scan_order.rst
+merge-3,llc_slice,final,merge-1 with the AXI4-Lite inputs held 15 ps harder in the flow,68.9,0.0,-1.1,0,1,not kept,122276.0,not kept,clock_tree_scan_order.rst
+merge-4,llc_slice,final,merge-3 with the exact abstract edge of pin-s3 (the flow of commit 50b3fbd),128.2,0.0,4.7,0,0,5540.8,122276.0,75.4,clock_tree_scan_order.rst

@@ -1,10 +1,8 @@
 Scan chains by clock leaf and the scan-enable tree
 ===================================================
 
-Status: not adopted. The change is kept as ``runs/patches/scan_by_leaf.patch`` (for ``git apply`` on commit
-fecc735, where it was made). The ECO revision and release 1.0 are built on the base layouts of run clean-2, so the
-base flow was left as it is, and the top was not built with the change. The top and the ECO stages on the changed
-partitions are the next steps.
+Status: adopted at every level in commit ec91c66, with one change at the top in 95378db (below). The change was
+first kept as a patch on commit fecc735 while release 1.0 was built on the layouts of run clean-2.
 
 Placement stitches the scan chains by location, before the clock tree exists, so consecutive flops sit on
 different clock leaves at most hops. The signed-off tag (route-5) carries 1,461 hold cells, 1,338 of them on scan
@@ -214,3 +212,23 @@ What failed or was left open
 * The ECO flow on a layout with a don't-touch scan-enable tree was not run.
 * CI's placed checks see the placement's chains, which the tree stage then replaces, so CI does not judge the
   chains of the final layout. ``final-check`` does.
+
+The top
+-------
+
+Run main-1 (``make THREADS=4 llc_slice-final`` at ec91c66, on the partitions of the same run) stitched the top's
+9,349 scan flops on 244 clock leaves into its 12 chains of 779 and 780 flops, with 241 hops between leaves, and
+removed 331 repeaters of the placement's chains. The routing stage then stopped on the global routes:
+
+.. code-block:: text
+
+   route: global routes give setup 117.0 ps, hold -109.0 ps
+   u_axi.access_read_address[8]$_DFF_P_/SE (SDFHx1_ASAP7_75t_R)  443.22  334.24 -108.97 (VIOLATED)
+
+Unlike the partitions' constraints, which hold ``scan_en`` by case analysis in the flow, the top's time it, so that
+its paths get hold repair. The AXI4-Lite slave's registers are clocked by ``clk_axi`` about 130 ps after the
+registers on ``clk``, and with every net of the tree held, repair could not pad the paths to their SE pins. At the
+top only the tree's repeaters are now held (``SCAN_ENABLE_HOLD=cells``). Run main-2 (95378db) routed the top with
+setup +119.6 ps and hold +10.0 ps in the flow's final reports and 5,483 hold cells, 33 of them on scan paths
+(6,992 and 3,140 in the signed-off top-route-5). One router violation was left at a pin of the tag partition.
+
