@@ -888,11 +888,12 @@ finds. Sign-off of the top takes the top's own registers alone. Port slacks in t
 by a few picoseconds from sign-off's. On the top's clock-tree database with estimated wires, an early run missed
 hold by 0.4 ps at ``axi_araddr[9]`` in ``shift`` at FF. Its input delay counted from a register of the tag
 partition, with an early clock arrival of 298.9 ps against a mean of 326.9 ps over the top's registers. The routed
-top passes there, with 9.0 ps of hold slack at worst over the top's endpoints.
+top passes there, with 9.0 ps of hold slack at worst over the top's endpoints in ``shift`` at FF (run flat-s2).
 
-The SPEF reader warns where a top net that feeds several ports of one bank gets the parasitics of each of those
-ports' nets, which it sums, as intended for one flat net. It also warns once that the bank's SPEF has a coupling
-capacitor between two nodes of one net (``rbus_in_data``), which it counts at both nodes.
+On earlier layouts the SPEF reader warned where a top net that feeds several ports of one bank got the parasitics
+of each of those ports' nets, which it sums, as intended for one flat net. It also warned once that the bank's SPEF
+had a coupling capacitor between two nodes of one net (``rbus_in_data``), which it counts at both nodes. On the
+layouts named in *Flat results* it gives neither warning.
 
 Before the top is routed, ``make flat-timing FLAT_TOP=cts`` writes the top's netlist from
 ``build/llc_slice/cts.odb`` and estimates its wires from placement (``make flat-top-estimate``, into
@@ -906,11 +907,14 @@ missing, and the run must stop with exit 2.
 Flat results
 ~~~~~~~~~~~~
 
-The figures below come from ``make flat-timing`` at commit 9b6a841 on the final layouts that run clean-1 rebuilt
-from commit 2066ac1, which equal those of runs route-5 and top-route-5. Their files are identified by the first
-digits of their SHA-256 sums: ``llc_slice`` netlist 02c802a08cc3 and SPEF 1bf0f8ffbd17, ``llc_bank`` netlist
-ab7d29ec4cff and SPEF 345f83581cec, ``llc_tag`` netlist b90f1501ace0 and SPEF af1699320b8e. Every run passed all
-four items. TNS is 0.0 ps in every run.
+The figures below come from ``make flat-timing`` at commit 7e38937 (run flat-s2) on the final layouts of every
+level of run merge-4, the flow of commit 50b3fbd. At commit 7e38937 the top was rebuilt from synthesis, because the
+text of its SDC had changed, and its final netlist, SPEF, DEF and database came out identical to those of merge-4.
+The files are identified by the first digits of their SHA-256 sums: ``llc_slice`` netlist 6ac1ff309210 and SPEF
+c850c70cf581, ``llc_bank`` netlist 43f32740344b and SPEF f6fe4e8eb5df, ``llc_tag`` netlist d2058a8e803d and SPEF
+613d1df9ad5e. Every run passed all four items. TNS is 0.0 ps in every run. ``make flat-tables``
+(``scripts/flat_tables.tcl``) collects the figures of this section and of *Final layout targets* from the reports
+of the last ``make flat-timing`` and ``make final-check`` into ``build/flat/tables.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -921,28 +925,28 @@ four items. TNS is 0.0 ps in every run.
      - Hold slack (ps)
      - Worst hold path
    * - ``func``, SS
-     - 46.4
-     - ``u_tag/s2_index[5]`` to ``u_tag/u_op_queue.op_bank[1]``
-     - 15.7
-     - ``u_bank0/u_command.drive_word_q[2]`` to ``u_bank0/output_data_q[159]`` (SI), the same in every bank
+     - 41.7
+     - ``u_bank2/read_data_q[17]`` to ``u_bank2/output_ce_q``, the same in every bank
+     - 15.9
+     - ``u_bank0/u_command.drive_lane_q[1]`` to ``u_return.line_data[141]``
    * - ``func``, FF
-     - 378.7
-     - ``div_phase`` to ``u_divider.gate_enable``
-     - 5.5
-     - ``u_bank1/u_command.backpointer_q[2]`` to ``u_bank1/read_check_q[32]`` (SI), the same in every bank
+     - 430.4
+     - ``mesh_rdat_ready`` to ``u_read.mesh_rdat_data[43]``
+     - 9.0
+     - as at SS
    * - ``shift``, SS
-     - 906.4
+     - 940.3
      - ``rst_n`` to ``u_reset.u_core_sync.q`` (``set_max_delay``)
-     - 15.7
+     - 15.9
      - as in ``func`` at SS
    * - ``shift``, FF
-     - 1,078.3
+     - 1,096.0
      - ``rst_n`` to ``u_reset.u_core_sync.q`` (``set_max_delay``)
-     - 5.5
+     - 9.0
      - as in ``func`` at FF
 
-Of the endpoints whose worst path crosses a partition edge, the least setup slack is 92.3 ps in ``func`` at SS,
-at an endpoint in ``u_bank3``. Of 51,999 timed endpoints, 7,288 are fed across a partition edge in ``func``: 1,379 in
+Of the endpoints whose worst path crosses a partition edge, the least setup slack is 131.9 ps in ``func`` at SS,
+at an endpoint in the top. Of 51,999 timed endpoints, 7,288 are fed across a partition edge in ``func``: 1,379 in
 the top, 700 in each bank and 3,109 in the tag partition. In ``shift`` there are 5,453, because the case analysis
 on the scan enable disables the paths into the flops' functional inputs.
 
@@ -960,48 +964,48 @@ credit:
      - Spread (ps)
    * - top, ``clk``
      - 9,254
-     - 409.2
-     - 362.9
-     - 447.2
-     - 84.3
+     - 393.2
+     - 356.1
+     - 429.1
+     - 73.0
    * - top, ``clk_axi``
      - 99
-     - 404.0
-     - 367.3
-     - 437.9
-     - 70.6
+     - 388.0
+     - 354.7
+     - 429.7
+     - 75.0
    * - ``u_bank0``
      - 1,751
-     - 403.9
-     - 353.8
-     - 441.9
-     - 88.1
+     - 390.9
+     - 341.0
+     - 429.6
+     - 88.6
    * - ``u_bank1``
      - 1,751
-     - 399.3
-     - 349.5
-     - 437.0
-     - 87.5
+     - 390.7
+     - 340.9
+     - 429.5
+     - 88.6
    * - ``u_bank2``
      - 1,751
-     - 401.1
-     - 351.2
-     - 438.9
-     - 87.7
+     - 389.8
+     - 339.9
+     - 428.7
+     - 88.8
    * - ``u_bank3``
      - 1,751
-     - 411.1
-     - 360.5
-     - 449.5
-     - 89.0
+     - 391.8
+     - 341.7
+     - 430.8
+     - 89.1
    * - ``u_tag``
      - 7,945
-     - 408.9
-     - 372.2
-     - 446.1
-     - 73.8
+     - 397.0
+     - 361.1
+     - 433.8
+     - 72.7
 
-The mean arrivals of the five partition instances and the top lie within 11.8 ps of each other, so the top's tree
+The mean arrivals of the five partition instances and the top lie within 9.0 ps of each other, so the top's tree
 makes up for the partitions' own latency.
 
 Hold flat against each partition alone, the latter from the partition's own final timing of the same mode and
@@ -1016,22 +1020,29 @@ corner (``build/PARTITION/reports/final_MODE_CORNER_summary.txt``):
      - ``func`` FF, flat
      - ``func`` FF, alone
    * - ``llc_bank`` (each of the four)
-     - 15.7
-     - 14.7
-     - 5.5
-     - 7.1
+     - 30.0
+     - 12.3
+     - 10.0
+     - 9.2
    * - ``llc_tag``
-     - 37.4
-     - 16.6
-     - 9.6
-     - 8.7
+     - 32.1
+     - 26.0
+     - 10.5
+     - 10.3
 
 ``shift`` gives the same figures. The figures alone come from the flow's final timing, which since commit 0721a76
-equals sign-off's. The bank's worst hold path lies inside the bank, so the flat run finds nearly the same margin,
-1.6 ps less at FF, the margin that the block keeps for this. The tag partition's worst path alone starts at the port ``scan_in[8]``, with the SDC's 20 ps of early
-input delay. Flat, the real paths from the top arrive later, and the tag's worst path lies inside the partition. Of
-the endpoints whose worst hold path crosses a partition edge, the least slack is 50.3 ps at SS, at an endpoint in the
-top, and 31.3 ps at FF, in ``u_bank3``.
+equals sign-off's. Alone, the bank's worst hold path starts at a write-bus port (``wbus_in_be[46]`` at SS,
+``wbus_in_be[10]`` at FF), and the tag's worst path at SS starts at the port ``scan_in[9]``, each with the SDC's
+early input delay. Flat, the real paths from the top arrive later, and the worst paths of both partitions lie
+inside them. In ``shift`` at FF the tag's worst path is the same flat and alone (``u_input_queue.nonempty`` to
+``u_input_queue.storage[1][54]``).
+
+The worst hold path of the whole design crosses a partition edge. It runs from ``u_bank0/u_command.drive_lane_q[1]``
+through the bank's return-bus output ``rbus_out_data[141]`` to ``u_return.line_data[141]`` in the top, with 15.9 ps
+at SS and 9.0 ps at FF in both modes. The top's own final timing, on the partitions' timing models, reads these
+paths pessimistically: 12.7 ps at ``u_return.line_data[141]`` at SS and 4.7 ps at ``u_return.line_data[94]`` at FF
+in ``func`` (``final_func_slow_hold.txt`` and ``final_func_fast_hold.txt`` in ``build/llc_slice/reports/``), where
+the flat run gives 15.9 ps and 9.2 ps.
 
 Clock slew
 ~~~~~~~~~~
@@ -1051,7 +1062,8 @@ item reads every routed wire, which a placed layout does not yet have. CI runs t
 and its bad case (``tests/cases/floorplan_bad``) fails the SLVT item with 2 of 3 cells and the routing-layer item
 with a wire on M8.
 
-The final layouts named in *Flat results* gave these figures. Every item of the three levels passed.
+The final layouts named in *Flat results* gave these figures in run flat-s2. Every item of the three levels passed:
+17 of 17 in the bank and the top, and 16 of 16 in the tag partition.
 
 .. list-table::
    :header-rows: 1
@@ -1062,15 +1074,15 @@ The final layouts named in *Flat results* gave these figures. Every item of the 
      - Channels (limit 12 um)
    * - ``llc_bank``
      - 48.1% (46%)
-     - 3,063 of 12,861 (23.8%)
+     - 3,617 of 12,819 (28.2%)
      -
    * - ``llc_tag``
-     - 46.9% (44%)
-     - 536 of 33,131 (1.6%)
+     - 46.3% (44%)
+     - 533 of 31,911 (1.7%)
      -
    * - ``llc_slice``
      -
-     - 1,918 of 39,720 (4.8%)
+     - 491 of 28,007 (1.8%)
      - 10.37 um each of the four
 
 On the top of run top-route-5, which ``make signoff`` checked, the top's SLVT share is 1,168 of 38,391 cells

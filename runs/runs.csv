@@ -179,3 +179,8 @@ merge-1,llc_slice,final,95378db with the changes of hold-s5 and repair-s4 and pl
 merge-2,llc_slice,final,merge-1 with a hold repair on the routing stage's extraction in the final stage (not adopted; the router left the tag pin violation),not kept,not kept,not kept,0,1,not kept,122276.0,not kept,clock_tree_scan_order.rst
 merge-3,llc_slice,final,merge-1 with the AXI4-Lite inputs held 15 ps harder in the flow,68.9,0.0,-1.1,0,1,not kept,122276.0,not kept,clock_tree_scan_order.rst
 merge-4,llc_slice,final,merge-3 with the exact abstract edge of pin-s3 (the flow of commit 50b3fbd),128.2,0.0,4.7,0,0,5540.8,122276.0,75.4,clock_tree_scan_order.rst
+flat-s1,llc_slice,flat timing and final check,merge-4 final layouts of every level at commit 7e38937 (the partitions' own hold read from stale route-5 reports),41.7,0.0,9.0,not run,not run,not run,not run,not run,flat_merged.rst
+flat-s2,llc_bank,final timing and final check,merge-4 bank layout with its final timing reports redone at commit 7e38937,9.5,0.0,9.2,not run,not run,1939.2,17915.9,48.1,flat_merged.rst
+flat-s2,llc_tag,final timing and final check,merge-4 tag layout with its final timing reports redone at commit 7e38937,70.5,0.0,10.3,not run,not run,5526.0,15049.4,46.3,flat_merged.rst
+flat-s2,llc_slice,final and final check,make THREADS=2 llc_slice-final at commit 7e38937 on the merge-4 partitions (identical to merge-4),128.2,0.0,4.7,0 edges short (33 tracks on 32 gcell edges),0,5540.8,122276.0,75.4,flat_merged.rst
+flat-s2,llc_slice,flat timing,flat-s2 layouts of every level (func and shift at SS and FF),41.7,0.0,9.0,not run,not run,not run,not run,not run,flat_merged.rst

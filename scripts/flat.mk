@@ -94,5 +94,11 @@ $(addprefix final-check-,$(LEVELS)): final-check-%:
 
 final-check: $(addprefix final-check-,$(LEVELS))
 
-.PHONY: flat-timing flat-timing-fails flat-top-estimate final-check $(addprefix flat-timing-,$(FLAT_RUNS)) \
-  $(addprefix final-check-,$(LEVELS))
+# Figures of the flat and final layout tables
+# The tables in the documents are taken from this output, which reads the reports of the last runs of flat-timing
+# and final-check.
+flat-tables:
+	@FLAT_DIR=$(FLAT_DIR) tclsh scripts/flat_tables.tcl
+
+.PHONY: flat-timing flat-timing-fails flat-top-estimate final-check flat-tables \
+  $(addprefix flat-timing-,$(FLAT_RUNS)) $(addprefix final-check-,$(LEVELS))
