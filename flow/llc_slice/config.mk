@@ -32,8 +32,10 @@ llc_slice_cts := CLOCK_BUFFER=BUFx12f_ASAP7_75t_SL MAX_SKEW=30 MAX_CLOCK_SLEW=50
 
 # Routing
 # Design repair on the global routes keeps to the limits alone and adds no buffers against crosstalk, which no
-# limit asks for and which no level analyses.
+# limit asks for and which no level analyses. The top places no via within the half micron of each partition's
+# edge that its abstract draws exactly, since the abstract holds the partition's metal there but not its vias.
 llc_slice_route := ROUTE_ADJUSTMENTS="M2-M7 0.25" SETUP_MARGIN=10 HOLD_MARGIN=10 ROUTE_MAX_MISS=25 \
   SCAN_ENABLE_SLEW_MARGIN=10 SCAN_ENABLE_HOLD=cells TEST_CONTROL_TREES="scan_en test_mode" \
   HOLD_CELLS="HB*xp67_ASAP7_75t_R" ESTIMATE_RULES=1 HOLD_PAD_MISSED_ONLY=1 \
-  CROSSTALK_REPAIR=0
+  CROSSTALK_REPAIR=0 \
+  PARTITION_VIA_BAND=0.5 PARTITION_VIA_LAYERS="V1 V2 V3 V4 V5"

@@ -5,6 +5,35 @@ set clock_tree_built 1
 source flow/scripts/open.tcl
 set_propagated_clock [all_clocks]
 
+# Keep the top's vias out of the partitions' edge band
+# The partitions' abstracts draw the metal within this band of their edge exactly, but not their vias, so a via of
+# the top placed there can stand too near one of the partition's own. Pins are then reached in their own layer.
+if {[info exists ::env(PARTITION_VIA_BAND)]} {
+  set band [ord::microns_to_dbu $::env(PARTITION_VIA_BAND)]
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set strips 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x1 [$box xMin]
+    set y1 [$box yMin]
+    set x2 [$box xMax]
+    set y2 [$box yMax]
+    foreach name $::env(PARTITION_VIA_LAYERS) {
+      set layer [$tech findLayer $name]
+      foreach {u1 v1 u2 v2} [list $x1 $y1 $x2 [expr {$y1 + $band}] $x1 [expr {$y2 - $band}] $x2 $y2 \
+          $x1 $y1 [expr {$x1 + $band}] $y2 [expr {$x2 - $band}] $y1 $x2 $y2] {
+        odb::dbObstruction_create $block $layer $u1 $v1 $u2 $v2
+        incr strips
+      }
+    }
+  }
+  puts "route: $strips via blockages along the partitions' edges"
+}
+
 # Cut the capacity of the crowded layers
 foreach {layer share} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $share
