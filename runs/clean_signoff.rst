@@ -168,3 +168,112 @@ So binned, the default draw covers 246 cells, seed 2 252 and seed 3 246, with 15
 and seed 3) and 153 (seeds 2 and 3) in common, and the three runs together cover 420 of the 1,296 cells. The counts
 given for drc-2 above came from an earlier binning and differ slightly. About two thirds of the top's windows have
 been checked by no run.
+
+Closure run
+-----------
+
+Run clean-3 is ``make THREADS=11 SIGNOFF_ARGS=--record signoff`` in a fresh clone of commit 1ef9bd3, with an
+empty build folder and an empty home folder. It is the first clean-checkout run of the closed flow (scan chains by
+clock leaf at every level, the top's hold repair, route-stage repair, placement repair and exact partition
+abstracts; see ``runs/clock_tree_scan_order.rst`` and the records it names). The build of every level took about
+ten minutes. ``--record`` renewed the figures of ``runs/signoff.csv`` that moved, so the record check is not
+applicable in this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+     - Time (s)
+   * - ``signoff run signoff/llc_bank.toml -j 11 --record``
+     - SIGNOFF PASS, 28 checks passed
+     - 296
+   * - ``signoff run signoff/llc_tag.toml -j 11 --record``
+     - SIGNOFF PASS, 28 checks passed
+     - 515
+   * - ``signoff run signoff/llc_slice.toml -j 11 --record``
+     - SIGNOFF FAIL, 28 passed, failed ``drc``
+     - about 2,500
+   * - ``make eco``
+     - done (tag 68 cells added, top 121, none resized or moved)
+     - 337
+   * - ``signoff run signoff/llc_tag_eco.toml -j 11 --record``
+     - SIGNOFF PASS, 29 checks passed
+     - 601
+   * - ``signoff run signoff/llc_slice_eco.toml``, own scripts
+     - stopped, see below
+     - (none)
+
+The top failed only ``drc``, on via spacing at two partition edges:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 5 items passed, 2482 s
+           fail rule/V4.S.1-2-3: 20 of 'Min. spacing between V4 : 33nm' at (209.39, 69.16) in llc_slice, (203.77, 69.16) in llc_slice, (228.28, 14.03) in llc_slice and 17 more; stock blocks have none
+           fail rule/V5.S.1-2-3: 16 of 'Min. spacing between V5 : 33nm' at (228.13, 14.74) in llc_slice, (228.47, 14.99) in llc_slice, (228.32, 15.12) in llc_slice and 13 more; stock blocks have none
+
+The markers lie along the tag's south edge (y 69.12 um) and bank 0's west edge (x 228.2 um). Since pin-s3 the
+partitions' abstracts draw their metal within half a micron of the edge exactly, so that the top's router reaches
+each pin cleanly, but an abstract holds no via, and the top's router had put V4 and V5 vias on the partitions' edge
+metal beside the partitions' own vias. The other 27 checks of the top passed, ``slack`` (setup +128.2 ps, hold
++4.7 ps), ``electrical``, ``clocks``, ``routing``, ``lvs``, ``ir``, ``gatesim`` and ``mutants`` among them.
+
+Commit 468458c blocks the cut layers V1 to V5 within that half micron of every partition edge in the top's routing
+stage, so that pins are reached in their own layer. The ECO signoff of the top, which would have been built on the
+failing base, was stopped, and so were the own scripts after it.
+
+Run fix-1 is ``make THREADS=4 llc_slice-final`` in a build folder of its own, seeded with clean-3's partitions,
+from a working tree equal to commit 468458c. The partitions' routing stages ran again and wrote the same layouts.
+The top routed with 100 via blockages along the partition edges and no router violation, and its flow reports give
+setup +128.2 ps and hold +5.9 ps. The partitions' GDS files of clean-3 were then put in its build folder, since the
+GDS writer stamps each file with its date, and the top's GDS was merged again from them, so that ``levels`` compares
+the files that clean-3 signed off.
+
+Run signoff-18 is ``make THREADS=11 SIGNOFF_ARGS=--record signoff-llc_slice`` on that layout, with clean-3's
+partition runs copied into the build folder. It gave ``SIGNOFF PASS llc_slice: 29 passed``, ``drc`` included
+(2,373 s, no judged marker), and ``levels`` and ``goals`` passed. Its excerpt is
+``runs/excerpts/signoff-18_llc_slice.txt``, and those of clean-3 are ``runs/excerpts/clean-3_*.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``llc_bank`` (clean-3)
+     - ``llc_tag`` (clean-3)
+     - ``llc_slice`` (signoff-18)
+   * - setup slack at SS
+     - +9.5 ps
+     - +70.5 ps
+     - +128.2 ps
+   * - hold slack, worst of SS and FF
+     - +9.2 ps
+     - +10.3 ps
+     - +5.9 ps
+   * - clock latency, skew
+     - 166.6 ps, 30.9 ps
+     - 163.2 ps, 14.8 ps
+     - 402.5 ps, 28.5 ps
+   * - cell area
+     - 1,857.9 um2
+     - 5,475.8 um2
+     - 5,445.0 um2
+   * - wire length
+     - 298,206 um
+     - 250,033 um
+     - 558,893 um
+   * - power
+     - 29.9 mW
+     - 23.8 mW
+     - 149.8 mW
+   * - static drop, worse rail
+     - 0.611%
+     - 0.488%
+     - 0.844%
+   * - lines and branches covered
+     - 100% and 100%
+     - 99.6% and 99.2%
+     - 99.8% and 99.6%
+   * - mutants caught, all and control
+     - 96.7% and 100%
+     - 93.3% and 100%
+     - 96.7% and 85%

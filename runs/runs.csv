@@ -184,3 +184,9 @@ flat-s2,llc_bank,final timing and final check,merge-4 bank layout with its final
 flat-s2,llc_tag,final timing and final check,merge-4 tag layout with its final timing reports redone at commit 7e38937,70.5,0.0,10.3,not run,not run,5526.0,15049.4,46.3,flat_merged.rst
 flat-s2,llc_slice,final and final check,make THREADS=2 llc_slice-final at commit 7e38937 on the merge-4 partitions (identical to merge-4),128.2,0.0,4.7,0 edges short (33 tracks on 32 gcell edges),0,5540.8,122276.0,75.4,flat_merged.rst
 flat-s2,llc_slice,flat timing,flat-s2 layouts of every level (func and shift at SS and FF),41.7,0.0,9.0,not run,not run,not run,not run,not run,flat_merged.rst
+clean-3,llc_bank,signoff,make THREADS=11 SIGNOFF_ARGS=--record signoff in a fresh clone of 1ef9bd3 (SIGNOFF PASS),9.5,not kept,9.2,0,0,1857.9,17915.9,48.1,clean_signoff.rst
+clean-3,llc_tag,signoff,same run (SIGNOFF PASS),70.5,not kept,10.3,0,0,5475.8,15049.4,46.3,clean_signoff.rst
+clean-3,llc_slice,signoff,same run (SIGNOFF FAIL: drc on 20 V4 and 16 V5 spacing markers at partition edges),128.2,not kept,4.7,0,36,5445.0,122276.0,75.4,clean_signoff.rst
+clean-3,llc_tag_eco,signoff,same run (SIGNOFF PASS; 68 cells added),62.8,not kept,10.3,0,0,5480.8,15049.4,46.4,clean_signoff.rst
+fix-1,llc_slice,final,working tree equal to 468458c on clean-3's partitions: vias blocked within 0.5 um of partition edges,128.2,0.0,5.9,0,0,5445.0,122276.0,75.4,clean_signoff.rst
+signoff-18,llc_slice,signoff,fix-1 layout with --record (SIGNOFF PASS),128.2,not kept,5.9,0,0,5445.0,122276.0,75.4,clean_signoff.rst
