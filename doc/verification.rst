@@ -916,6 +916,11 @@ c850c70cf581, ``llc_bank`` netlist 43f32740344b and SPEF f6fe4e8eb5df, ``llc_tag
 (``scripts/flat_tables.tcl``) collects the figures of this section and of *Final layout targets* from the reports
 of the last ``make flat-timing`` and ``make final-check`` into ``build/flat/tables.txt``.
 
+Commit 468458c then kept the top's vias out of the partitions' edge band, which changed the top's routing near the
+partition edges. On that layout (run fix-1) ``make flat-timing`` (run scripts-1) gave the same setup slack, +41.7 ps
+at SS, and hold +10.0 ps at FF and +18.2 ps at SS, 1.0 ps and 2.3 ps more than the tables below, which are those
+of merge-4. Their other figures were not taken again on the signed-off layout.
+
 .. list-table::
    :header-rows: 1
 

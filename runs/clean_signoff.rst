@@ -277,3 +277,18 @@ partition runs copied into the build folder. It gave ``SIGNOFF PASS llc_slice: 2
      - 96.7% and 100%
      - 93.3% and 100%
      - 96.7% and 85%
+
+Run eco-13 is ``make THREADS=4 eco`` in another build folder seeded with the same layouts. The tag partition's ECO
+stage wrote clean-3's layout again (68 cells added), and the top's added 122 cells (12 flops), removed 16 and
+resized or moved none, with setup +66.2 ps and hold +8.8 ps in its reports and no router violation. With clean-3's
+GDS files of the bank and the tag ECO put in its folder, as above, and their sign-off runs copied beside it, run
+signoff-19 (``make THREADS=11 SIGNOFF_ARGS=--record signoff-llc_slice_eco``) gave ``SIGNOFF PASS llc_slice_eco: 30
+passed``, with the ECO goals (122 cells added, none resized, none moved), setup +83.5 ps, hold +5.3 ps, drop
+0.844%, 99.7% of lines and 99.3% of branches covered and 93.3% and 80% of the mutants caught
+(``runs/excerpts/signoff-19_llc_slice_eco.txt``). In the same folder the own scripts (run scripts-1: ``gatesim``,
+``flat-timing``, ``flat-timing-fails``, ``final-check``, ``supply-check``, ``eco-scan-shift``, ``eco-final-check``
+and ``macro-place-check-fails``) all passed.
+
+Every level of both revisions of commit 468458c has therefore passed a whole sign-off run, but not in one
+``make signoff``: the bank, the tag partition and the tag ECO in clean-3, the top in signoff-18 and the ECO top in
+signoff-19. One clean-checkout ``make signoff`` of the closed flow is still to be run.

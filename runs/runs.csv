@@ -190,3 +190,7 @@ clean-3,llc_slice,signoff,same run (SIGNOFF FAIL: drc on 20 V4 and 16 V5 spacing
 clean-3,llc_tag_eco,signoff,same run (SIGNOFF PASS; 68 cells added),62.8,not kept,10.3,0,0,5480.8,15049.4,46.4,clean_signoff.rst
 fix-1,llc_slice,final,working tree equal to 468458c on clean-3's partitions: vias blocked within 0.5 um of partition edges,128.2,0.0,5.9,0,0,5445.0,122276.0,75.4,clean_signoff.rst
 signoff-18,llc_slice,signoff,fix-1 layout with --record (SIGNOFF PASS),128.2,not kept,5.9,0,0,5445.0,122276.0,75.4,clean_signoff.rst
+eco-13,llc_tag_eco,eco,make THREADS=4 eco on the partitions of clean-3 and the top of fix-1 (tag stage as in clean-3),62.8,0.0,10.3,0,0,5480.8,15049.4,46.4,clean_signoff.rst
+eco-13,llc_slice_eco,eco,same run: 122 cells added and 16 removed and none resized or moved,66.2,0.0,8.8,0,0,5457.7,122276.0,75.5,clean_signoff.rst
+signoff-19,llc_slice_eco,signoff,eco-13 layout with --record (SIGNOFF PASS),83.5,not kept,5.3,0,0,5457.7,122276.0,75.5,clean_signoff.rst
+scripts-1,all,own scripts,gatesim flat-timing flat-timing-fails final-check supply-check eco-scan-shift eco-final-check macro-place-check-fails on the fix-1 base and eco-13 (all passed),not run,not run,not run,not run,not run,not run,not run,not run,clean_signoff.rst
