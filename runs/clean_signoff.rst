@@ -292,3 +292,8 @@ and ``macro-place-check-fails``) all passed.
 Every level of both revisions of commit 468458c has therefore passed a whole sign-off run, but not in one
 ``make signoff``: the bank, the tag partition and the tag ECO in clean-3, the top in signoff-18 and the ECO top in
 signoff-19. One clean-checkout ``make signoff`` of the closed flow is still to be run.
+
+On the layout of fix-1, run drc-4 is ``signoff run signoff/llc_slice.toml -j 4 --only drc --seed 2`` with an output
+folder of its own. It passed, with no judged marker, in 4,708 s (142,673 markers in the 15 rules that stock blocks
+break too). Binned by ``scripts/drc_windows.py``, signoff-18's default draw covers 247 grid cells and seed 2 252,
+with 152 in common, so the two cover 347 of the 1,296 cells of the closed top.

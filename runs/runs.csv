@@ -194,3 +194,5 @@ eco-13,llc_tag_eco,eco,make THREADS=4 eco on the partitions of clean-3 and the t
 eco-13,llc_slice_eco,eco,same run: 122 cells added and 16 removed and none resized or moved,66.2,0.0,8.8,0,0,5457.7,122276.0,75.5,clean_signoff.rst
 signoff-19,llc_slice_eco,signoff,eco-13 layout with --record (SIGNOFF PASS),83.5,not kept,5.3,0,0,5457.7,122276.0,75.5,clean_signoff.rst
 scripts-1,all,own scripts,gatesim flat-timing flat-timing-fails final-check supply-check eco-scan-shift eco-final-check macro-place-check-fails on the fix-1 base and eco-13 (all passed),not run,not run,not run,not run,not run,not run,not run,not run,clean_signoff.rst
+drc-4,llc_slice,signoff drc,fix-1 layout with --only drc --seed 2 (passed; no judged marker),not run,not run,not run,0,0,5445.0,122276.0,75.4,clean_signoff.rst
+ci-1,all,ci,.ci/run on a fresh clone of 1a82590 with an empty HOME (23 passed; 1095 s of steps),not run,not run,not run,not run,not run,not run,not run,not run,clean_signoff.rst
