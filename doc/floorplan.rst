@@ -180,7 +180,7 @@ between them and the feed points.
 .. image:: images/llc_slice_grid.png
    :width: 100%
 
-The picture shows 60 x 40 um of the signed-off layout of run top-route-5 at the north end of the channel between
+The picture shows 60 x 40 um of the signed-off layout of run fix-1 at the north end of the channel between
 ``u_bank0`` and ``u_bank1`` (``make llc_slice-grid-picture``). The top's M7 straps cross the banks' own M6 straps,
 and the M6 to M7 vias at the crossings of each net, drawn in yellow, are the partitions' feed points.
 
