@@ -15,3 +15,9 @@ HOOKS_DIR := tools/hooks
 
 # Simulation of the netlists and the four-state runs
 SIM = tools/gatesim_poppy.sh --threads $(THREADS)
+
+# The slice bench in four states, every flop starting unknown
+bench-4state:
+	tools/bench_poppy.sh
+
+.PHONY: bench-4state
