@@ -14,7 +14,7 @@ Running the bench
 from the project's root, prints one line per run with its figures, and ends with ``N passed, M failed``. It exits
 non-zero on a failure. Name runs on the command line to run only those (``tb/run_bench.sh workload ecc``).
 ``BENCH_JOBS`` sets the number of compile jobs (4 by default), so set it to your share of the machine.
-``tools/bench_poppy.sh`` runs the same list in the four-state simulator, where every flop starts unknown.
+``make bench-4state`` runs the same list in the four-state simulator, where every flop starts unknown.
 
 A run passes when its last line is ``BENCH PASS``. Every failed check prints ``BENCH ERROR`` with the cycle, and
 a failing run ends in ``$fatal`` with ``BENCH FAIL``.
@@ -643,7 +643,7 @@ the run record *Closing the verification gaps*.
        all, against 437,000 with the bench of commit 2066ac1.
    * - ``tb/run_bench.sh --selftest``
      - 55 passed, 0 failed
-   * - ``tools/bench_poppy.sh``
+   * - ``make bench-4state``
      - 12 passed, 0 failed, in 14 s
    * - ``signoff run signoff/NAME.toml -j 2 --only lock,design,bench,coverage,mutants`` for the three levels
      - bench passed at every level, coverage and mutants as above (verif-3 to verif-5)

@@ -14,7 +14,7 @@ unchanged.
      - Command
      - Result
    * - verif-1
-     - ``tb/run_bench.sh``, ``tb/run_bench.sh --selftest``, ``tools/bench_poppy.sh``, ``tb/run_bench.sh
+     - ``tb/run_bench.sh``, ``tb/run_bench.sh --selftest``, ``make bench-4state``, ``tb/run_bench.sh
        ordering`` on three changed copies of the tag partition built outside the sources, and single mutants
        in copies of the mutant harnesses of signoff-15 and signoff-12, rebuilt in the build folder with this bench
      - 12 passed, 55 passed, 12 passed; each changed copy fails ``ordering``

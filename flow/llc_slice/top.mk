@@ -2,7 +2,7 @@
 
 SIGNOFF := signoff
 
-include tools/eqcheck.mk
+include tools/equiv.mk
 SIGNOFF_OUT = $(BUILD)/signoff
 
 # Detail picture of the top's grid
