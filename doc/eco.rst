@@ -299,8 +299,10 @@ Scan and clock
 
 Change a adds no flop. The 12 flops of change b are scan flops of the same type as their neighbours. The ECO stage
 places them beside the logic that they read and drive, in the scheduler, and splices each behind the nearest scan
-flop of the base layout or behind a new flop already spliced. All 12 landed in chain 0, which grows from 780 to 792
-flops (still under 1,000), and the other chains keep 779. The scan flops have only an inverted output, so every flop
+flop of the base layout or behind a new flop already spliced. On the layouts of release 1.0 all 12 landed in chain
+0, which grew from 780 to 792 flops; on the closed base of release 1.1, whose chains are stitched by clock leaf,
+they land in chain 6, which grows from 779 to 791 (run clean-4), still under 1,000, and the other chains keep 779
+or 780. The scan flops have only an inverted output, so every flop
 inverts the shifted data, and an even number of new flops keeps the chain's polarity at its ``scan_out``. The scan
 shift simulation takes the chain lengths and order from the ECO layout's own chain report.
 
@@ -438,3 +440,9 @@ In run release-1 (``runs/release.rst``) the ECO tag partition passed with the re
 every check but ``record``, whose power figure had been recorded in a build folder that counted the banks by their
 Liberty views alone. The top's goals passed there (177 cells added, none resized or moved), with setup +46.1 ps
 and hold +7.6 ps.
+
+On the closed base layouts of release 1.1, run clean-4 (a clean-checkout ``make signoff`` of commit c5cf177 with
+the release bars, ``runs/release.rst``) built both ECO stages again and signed both ECO levels off: ``SIGNOFF PASS
+llc_tag_eco`` with 68 cells added and none resized or moved, setup +62.8 ps and hold +10.3 ps, and ``SIGNOFF PASS
+llc_slice_eco`` with 122 cells added, 16 removed and none resized or moved, setup +83.5 ps and hold +5.3 ps. The
+ECO top's chain 6 holds the 12 new flops, and ``make eco-scan-shift`` shifted every chain of the ECO netlists.

@@ -888,7 +888,7 @@ finds. Sign-off of the top takes the top's own registers alone. Port slacks in t
 by a few picoseconds from sign-off's. On the top's clock-tree database with estimated wires, an early run missed
 hold by 0.4 ps at ``axi_araddr[9]`` in ``shift`` at FF. Its input delay counted from a register of the tag
 partition, with an early clock arrival of 298.9 ps against a mean of 326.9 ps over the top's registers. The routed
-top passes there, with 9.0 ps of hold slack at worst over the top's endpoints in ``shift`` at FF (run flat-s2).
+top passes there, with 10.3 ps of hold slack at worst over the top's endpoints in ``shift`` at FF (run clean-4).
 
 On earlier layouts the SPEF reader warned where a top net that feeds several ports of one bank got the parasitics
 of each of those ports' nets, which it sums, as intended for one flat net. It also warned once that the bank's SPEF
@@ -907,19 +907,19 @@ missing, and the run must stop with exit 2.
 Flat results
 ~~~~~~~~~~~~
 
-The figures below come from ``make flat-timing`` at commit 7e38937 (run flat-s2) on the final layouts of every
-level of run merge-4, the flow of commit 50b3fbd. At commit 7e38937 the top was rebuilt from synthesis, because the
-text of its SDC had changed, and its final netlist, SPEF, DEF and database came out identical to those of merge-4.
-The files are identified by the first digits of their SHA-256 sums: ``llc_slice`` netlist 6ac1ff309210 and SPEF
-c850c70cf581, ``llc_bank`` netlist 43f32740344b and SPEF f6fe4e8eb5df, ``llc_tag`` netlist d2058a8e803d and SPEF
-613d1df9ad5e. Every run passed all four items. TNS is 0.0 ps in every run. ``make flat-tables``
-(``scripts/flat_tables.tcl``) collects the figures of this section and of *Final layout targets* from the reports
-of the last ``make flat-timing`` and ``make final-check`` into ``build/flat/tables.txt``.
+The figures below come from ``make flat-timing`` in run clean-4, the clean-checkout sign-off of commit c5cf177
+(the flow of commit 468458c), on the final layouts that the same run signed off, gathered after the run by ``make
+flat-tables`` in its build folder. The files are identified by the first digits of their SHA-256 sums:
+``llc_slice`` netlist 6ac1ff309210 and SPEF fa2e15e5177f, ``llc_bank`` netlist 43f32740344b and SPEF f6fe4e8eb5df,
+``llc_tag`` netlist d2058a8e803d and SPEF 613d1df9ad5e. Every run passed all four items. TNS is 0.0 ps in every
+run. ``make flat-tables`` (``scripts/flat_tables.tcl``) collects the figures of this section and of *Final layout
+targets* from the reports of the last ``make flat-timing`` and ``make final-check`` into ``build/flat/tables.txt``.
 
-Commit 468458c then kept the top's vias out of the partitions' edge band, which changed the top's routing near the
-partition edges. On that layout (run fix-1) ``make flat-timing`` (run scripts-1) gave the same setup slack, +41.7 ps
-at SS, and hold +10.0 ps at FF and +18.2 ps at SS, 1.0 ps and 2.3 ps more than the tables below, which are those
-of merge-4. Their other figures were not taken again on the signed-off layout.
+The tables were first taken on the layouts of run merge-4 (run flat-s2, commit 7e38937). Commit 468458c then kept
+the top's vias out of the partitions' edge band, which changed the top's routing near the partition edges and its
+SPEF (c850c70cf581 before); its netlist and the partitions' files stayed the same. On the new layout hold rose by
+1.0 ps at FF and 2.3 ps at SS, the worst hold path at FF moved into the banks, and the clock means of the top's
+``clk`` registers moved by up to 1.7 ps; setup stayed at +41.7 ps.
 
 .. list-table::
    :header-rows: 1
@@ -931,27 +931,27 @@ of merge-4. Their other figures were not taken again on the signed-off layout.
      - Worst hold path
    * - ``func``, SS
      - 41.7
-     - ``u_bank2/read_data_q[17]`` to ``u_bank2/output_ce_q``, the same in every bank
-     - 15.9
+     - ``u_bank0/read_data_q[17]`` to ``u_bank0/output_ce_q``, the same in every bank
+     - 18.2
      - ``u_bank0/u_command.drive_lane_q[1]`` to ``u_return.line_data[141]``
    * - ``func``, FF
-     - 430.4
+     - 431.7
      - ``mesh_rdat_ready`` to ``u_read.mesh_rdat_data[43]``
-     - 9.0
-     - as at SS
+     - 10.0
+     - ``u_bank0/output_data_q[203]`` to the scan input of ``u_bank0/output_data_q[199]``, the same in every bank
    * - ``shift``, SS
-     - 940.3
+     - 940.0
      - ``rst_n`` to ``u_reset.u_core_sync.q`` (``set_max_delay``)
-     - 15.9
+     - 18.2
      - as in ``func`` at SS
    * - ``shift``, FF
-     - 1,096.0
+     - 1,095.9
      - ``rst_n`` to ``u_reset.u_core_sync.q`` (``set_max_delay``)
-     - 9.0
+     - 10.0
      - as in ``func`` at FF
 
-Of the endpoints whose worst path crosses a partition edge, the least setup slack is 131.9 ps in ``func`` at SS,
-at an endpoint in the top. Of 51,999 timed endpoints, 7,288 are fed across a partition edge in ``func``: 1,379 in
+Of the endpoints whose worst path crosses a partition edge, the least setup slack is 132.5 ps in ``func`` at SS,
+at an endpoint in the top, and the least hold slack 18.2 ps at SS and 10.9 ps at FF, in the top. Of 51,999 timed endpoints, 7,288 are fed across a partition edge in ``func``: 1,379 in
 the top, 700 in each bank and 3,109 in the tag partition. In ``shift`` there are 5,453, because the case analysis
 on the scan enable disables the paths into the flops' functional inputs.
 
@@ -969,10 +969,10 @@ credit:
      - Spread (ps)
    * - top, ``clk``
      - 9,254
-     - 393.2
+     - 391.5
      - 356.1
-     - 429.1
-     - 73.0
+     - 427.3
+     - 71.2
    * - top, ``clk_axi``
      - 99
      - 388.0
@@ -981,36 +981,36 @@ credit:
      - 75.0
    * - ``u_bank0``
      - 1,751
-     - 390.9
-     - 341.0
-     - 429.6
-     - 88.6
+     - 391.2
+     - 341.3
+     - 430.0
+     - 88.7
    * - ``u_bank1``
      - 1,751
-     - 390.7
+     - 390.8
      - 340.9
      - 429.5
      - 88.6
    * - ``u_bank2``
      - 1,751
-     - 389.8
-     - 339.9
-     - 428.7
+     - 390.0
+     - 340.1
+     - 428.9
      - 88.8
    * - ``u_bank3``
      - 1,751
-     - 391.8
-     - 341.7
-     - 430.8
+     - 392.0
+     - 341.9
+     - 431.0
      - 89.1
    * - ``u_tag``
      - 7,945
-     - 397.0
-     - 361.1
-     - 433.8
-     - 72.7
+     - 395.5
+     - 359.7
+     - 432.3
+     - 72.6
 
-The mean arrivals of the five partition instances and the top lie within 9.0 ps of each other, so the top's tree
+The mean arrivals of the five partition instances and the top lie within 7.5 ps of each other, so the top's tree
 makes up for the partitions' own latency.
 
 Hold flat against each partition alone, the latter from the partition's own final timing of the same mode and
@@ -1042,12 +1042,17 @@ early input delay. Flat, the real paths from the top arrive later, and the worst
 inside them. In ``shift`` at FF the tag's worst path is the same flat and alone (``u_input_queue.nonempty`` to
 ``u_input_queue.storage[1][54]``).
 
-The worst hold path of the whole design crosses a partition edge. It runs from ``u_bank0/u_command.drive_lane_q[1]``
-through the bank's return-bus output ``rbus_out_data[141]`` to ``u_return.line_data[141]`` in the top, with 15.9 ps
-at SS and 9.0 ps at FF in both modes. The top's own final timing, on the partitions' timing models, reads these
-paths pessimistically: 12.7 ps at ``u_return.line_data[141]`` at SS and 4.7 ps at ``u_return.line_data[94]`` at FF
-in ``func`` (``final_func_slow_hold.txt`` and ``final_func_fast_hold.txt`` in ``build/llc_slice/reports/``), where
-the flat run gives 15.9 ps and 9.2 ps.
+At SS the worst hold path of the whole design crosses a partition edge. It runs from
+``u_bank0/u_command.drive_lane_q[1]`` through the bank's return-bus output ``rbus_out_data[141]`` to
+``u_return.line_data[141]`` in the top, with 18.2 ps in both modes. At FF the worst paths lie inside the banks, from
+``output_data_q[203]`` to the scan input of ``output_data_q[199]`` with 10.0 ps, the same in each bank; the least
+hold slack of the top's endpoints is 10.9 ps in ``func``, on a path across a partition edge, and 10.3 ps in
+``shift`` (``mesh_fill_data[98]`` to ``u_fill.beat_data[98]``). The top's own final timing, on the partitions'
+timing models, reads the return-bus paths pessimistically: 13.5 ps at SS and 5.9 ps at FF at
+``u_return.line_data[141]`` in ``func`` (``final_func_slow_hold.txt`` and ``final_func_fast_hold.txt`` in
+``build/llc_slice/reports/`` of run clean-4), which are also sign-off's figures for the top, since sign-off times
+the top on the same views. The top's hold margin of 5.9 ps at FF is therefore a figure of the bank's timing model;
+flat, no path from a partition into the top has less than 10.9 ps in either mode.
 
 Clock slew
 ~~~~~~~~~~
@@ -1067,7 +1072,8 @@ item reads every routed wire, which a placed layout does not yet have. CI runs t
 and its bad case (``tests/cases/floorplan_bad``) fails the SLVT item with 2 of 3 cells and the routing-layer item
 with a wire on M8.
 
-The final layouts named in *Flat results* gave these figures in run flat-s2. Every item of the three levels passed:
+The final layouts named in *Flat results* gave these figures in run clean-4 (the same as in run flat-s2 on
+merge-4's layouts). Every item of the three levels passed:
 17 of 17 in the bank and the top, and 16 of 16 in the tag partition.
 
 .. list-table::

@@ -297,3 +297,84 @@ On the layout of fix-1, run drc-4 is ``signoff run signoff/llc_slice.toml -j 4 -
 folder of its own. It passed, with no judged marker, in 4,708 s (142,673 markers in the 15 rules that stock blocks
 break too). Binned by ``scripts/drc_windows.py``, signoff-18's default draw covers 247 grid cells and seed 2 252,
 with 152 in common, so the two cover 347 of the 1,296 cells of the closed top.
+
+Closure run from a clean checkout
+---------------------------------
+
+Run clean-4 is the one clean-checkout sign-off of the closed flow: a fresh clone of commit c5cf177 (the flow of
+468458c; later commits changed records, documents and pictures) with an empty build folder and an empty home, and
+
+.. code-block:: text
+
+   make THREADS=11 SIGNOFF_ARGS=--release signoff
+
+with both revisions. It ran from 08:01 to 10:09 UTC (7,653 s), with the drc draw below beside it on four cores
+until 09:19 and CI on four from 09:25 to 09:43, and nothing else of the project's on the machine. Every level of both
+revisions gave SIGNOFF PASS with the release bars, so the run is also the release run of release 1.1
+(``runs/release.rst``), and every own script passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+     - Seconds
+   * - build of every base level to GDS, with the routed pictures
+     - built
+     - about 880
+   * - ``signoff-llc_bank``
+     - ``SIGNOFF PASS llc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+     - 319
+   * - ``signoff-llc_tag``
+     - ``SIGNOFF PASS llc_tag: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+     - 578
+   * - ``signoff-llc_slice``
+     - ``SIGNOFF PASS llc_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults``
+     - 2,414
+   * - ``eco``
+     - both ECO stages built
+     - 354
+   * - ``signoff-llc_tag_eco``
+     - ``SIGNOFF PASS llc_tag_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``
+     - 630
+   * - ``signoff-llc_slice_eco``
+     - ``SIGNOFF PASS llc_slice_eco: 31 passed; not applicable: antenna, rebuilt, faults``
+     - 2,431
+   * - own scripts (``gatesim``, ``flat-timing``, ``flat-timing-fails``, ``final-check``, ``supply-check``,
+       ``eco-scan-shift``, ``eco-final-check``, ``macro-place-check-fails``)
+     - every one passed
+     - 47
+   * - whole run
+     - ``signoff: 14 passed, failed: none``
+     - 7,653
+
+Every report's ``release`` field is true, and ``record`` passed at every level against ``runs/signoff.csv`` as
+committed, which the run left unchanged. The final DEFs have the same SHA-256 sums as the layouts signed off
+before in separate folders: the bank and the tag partition as in clean-3, the top as in fix-1 (4181d0ebb3ab), the
+tag ECO as in clean-3 and eco-13, and the ECO top as in eco-13 (2f50a6db3b40). The figures are therefore those of
+the table above and of signoff-19: setup +9.5, +70.5 and +128.2 ps and hold +9.2, +10.3 and +5.9 ps for the bank,
+the tag partition and the top; +62.8 and +83.5 ps setup and +10.3 and +5.3 ps hold for the tag ECO and the ECO
+top, whose ECO stages added 68 and 122 cells and resized and moved none. Excerpts are in
+``runs/excerpts/clean-4_*.txt``, the own scripts' verdict lines in ``runs/excerpts/clean-4_scripts.txt``.
+
+After the run, ``make flat-tables`` in its build folder gathered the flat timing and final-layout figures of its
+own scripts, and the verification document's tables now come from it. ``make THREADS=11 handoff`` in the same
+folder wrote the hand-off views of both revisions (``runs/release.rst``).
+
+The third drc draw on the closed top
+------------------------------------
+
+Run drc-5 is ``signoff run signoff/llc_slice.toml -j 4 --only drc --seed 3`` with an output folder of its own, on
+the layout of fix-1, whose final DEF clean-4 then built again byte for byte. It passed, with no judged marker, in
+4,584 s (141,491 markers in the 15 rules that stock blocks break too), excerpt in
+``runs/excerpts/drc-5_llc_slice.txt``. Binned by ``scripts/drc_windows.py``, clean-4's default draw covers 247 grid
+cells, seed 2 (drc-4) 252 and seed 3 247; the pairs share 152 (default and seed 2), 148 (default and seed 3) and
+151 (seeds 2 and 3), and the three draws together cover 422 of the 1,296 cells of the closed top. The other 874
+cells have not been checked by the sign-off deck on this layout.
+
+CI
+--
+
+Run ci-2 is ``.ci/run`` on a fresh clone of commit b6c1a6b with an empty home: 23 of 23 steps passed in 1,040 s of
+steps (09:25 to 09:43 UTC, beside clean-4's sign-off of the ECO levels). The commits after c5cf177 that it covers rename the
+equivalence rules' make include and give the four-state bench a make target; no flow input changed.

@@ -1,5 +1,151 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is the closed flow: the base revision with its hold and repair buffers fixed at their causes
+(``runs/clock_tree_scan_order.rst``, ``runs/top_route_repair.rst``, ``runs/top_east_end.rst``,
+``runs/top_pin_access.rst``) and the ECO revision built again on those base layouts. Its release run is run
+clean-4 (``runs/clean_signoff.rst``): a fresh clone of commit c5cf177 with an empty build folder and an empty
+home, and
+
+.. code-block:: text
+
+   make THREADS=11 SIGNOFF_ARGS=--release signoff
+
+with both revisions. Release 1.1 is commit c5cf177. Its flow is that of commit 468458c; the commits between
+changed run records, documents and pictures only.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+     - Seconds
+   * - ``signoff-llc_bank``
+     - ``SIGNOFF PASS llc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+     - 319
+   * - ``signoff-llc_tag``
+     - ``SIGNOFF PASS llc_tag: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+     - 578
+   * - ``signoff-llc_slice``
+     - ``SIGNOFF PASS llc_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults``
+     - 2,414
+   * - ``eco``
+     - both ECO stages built
+     - 354
+   * - ``signoff-llc_tag_eco``
+     - ``SIGNOFF PASS llc_tag_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``
+     - 630
+   * - ``signoff-llc_slice_eco``
+     - ``SIGNOFF PASS llc_slice_eco: 31 passed; not applicable: antenna, rebuilt, faults``
+     - 2,431
+   * - own scripts (``gatesim``, ``flat-timing``, ``flat-timing-fails``, ``final-check``, ``supply-check``,
+       ``eco-scan-shift``, ``eco-final-check``, ``macro-place-check-fails``)
+     - every one passed
+     - 47
+   * - whole run
+     - ``signoff: 14 passed, failed: none``
+     - 7,653
+
+Every report's ``release`` field is true, ``record`` passed at every level against ``runs/signoff.csv`` as
+committed (the run left it unchanged), and ``signoff/pending`` is empty. Excerpts are in
+``runs/excerpts/clean-4_*.txt``.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``llc_bank``
+     - ``llc_tag``
+     - ``llc_slice``
+     - ``llc_tag_eco``
+     - ``llc_slice_eco``
+   * - setup slack, SS
+     - +9.5 ps
+     - +70.5 ps
+     - +128.2 ps
+     - +62.8 ps
+     - +83.5 ps
+   * - hold slack, worst of SS, TT and FF
+     - +9.2 ps
+     - +10.3 ps
+     - +5.9 ps
+     - +10.3 ps
+     - +5.3 ps
+   * - placed cells
+     - 12,819
+     - 31,911
+     - 28,007
+     - 31,972
+     - 28,113
+   * - power
+     - 29.9 mW
+     - 23.8 mW
+     - 149.8 mW
+     - 23.8 mW
+     - 149.8 mW
+   * - static IR drop, worse rail
+     - 0.611%
+     - 0.488%
+     - 0.844%
+     - 0.488%
+     - 0.844%
+   * - mutants caught, all and control
+     - 96.7%, 100%
+     - 93.3%, 100%
+     - 96.7%, 85%
+     - 93.3%, 100%
+     - 93.3%, 80%
+   * - lines and branches covered
+     - 100%, 100%
+     - 99.6%, 99.2%
+     - 99.8%, 99.6%
+     - 99.6%, 99.2%
+     - 99.7%, 99.3%
+   * - cells added, resized, moved (ECO goals: 200 added or resized, 400 moved)
+     - not applicable
+     - not applicable
+     - not applicable
+     - 68, 0, 0
+     - 122, 0, 0
+   * - DRC markers judged, stock markers not judged
+     - 0, 15,191
+     - 0, 16,395
+     - 0, 141,607
+     - 0, 16,419
+     - 0, 141,875
+
+Against release 1.0, the top carries 1,249 hold cells in place of 6,992 and 31,295 instances in place of 41,679,
+its route-stage repair adds 3 buffers in place of about 4,900, the tag partition's hold cells fell from 1,461 to
+235, the placed top meets its AXI4-Lite budgets on either kind of partition view, and
+the ECO top's stage adds 122 cells in place of 177. The top's hold margin at FF fell from 7.6 to 5.9 ps and its
+setup margin rose from 114.7 to 128.2 ps.
+
+Hand-off
+~~~~~~~~
+
+After the run, ``make THREADS=11 handoff`` in its build folder (10:11 to 10:14 UTC) wrote 27 view files for each
+revision (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode for every level), and the ECO
+revision's 10 source files, with a manifest for each revision that names commit c5cf177 and each file's SHA-256.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+* The top's drc covers 260 of its 1,296 windows a run. With the drc draws of seeds 2 and 3 (runs drc-4 and drc-5,
+  on the layout of fix-1, whose final DEF clean-4 built again byte for byte), 422 of the die's 1,296 grid cells
+  have been checked on the closed top, with no judged marker. The ECO top's drc ran on the default draw only.
+* Crosstalk is analysed at no level.
+
 Release 1.0
-===========
+-----------
 
 Run release-1 is the release run of both revisions: a fresh clone of commit 3ae3f69 with an empty build folder, and
 
@@ -15,7 +161,7 @@ release run compares the figures with ``runs/signoff.csv``, whose rows for the E
 and eco-12, and accepts no open item; ``signoff/pending`` is empty.
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +222,7 @@ bank, the tag partition and the top have the same SHA-256 sums as in the main bu
 layouts of runs eco-10 to eco-12, built there at eight threads against eleven here.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +279,7 @@ Figures
 The excerpts of the sign-off reports are in ``runs/excerpts/release-1_*.txt``.
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 * ``make handoff`` was run in the main build folder on the same layouts (the manifests list 27 view files for each
   revision and the ECO revision's 10 source files), not in the release run's folder.

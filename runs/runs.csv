@@ -196,3 +196,11 @@ signoff-19,llc_slice_eco,signoff,eco-13 layout with --record (SIGNOFF PASS),83.5
 scripts-1,all,own scripts,gatesim flat-timing flat-timing-fails final-check supply-check eco-scan-shift eco-final-check macro-place-check-fails on the fix-1 base and eco-13 (all passed),not run,not run,not run,not run,not run,not run,not run,not run,clean_signoff.rst
 drc-4,llc_slice,signoff drc,fix-1 layout with --only drc --seed 2 (passed; no judged marker),not run,not run,not run,0,0,5445.0,122276.0,75.4,clean_signoff.rst
 ci-1,all,ci,.ci/run on a fresh clone of 1a82590 with an empty HOME (23 passed; 1095 s of steps),not run,not run,not run,not run,not run,not run,not run,not run,clean_signoff.rst
+clean-4,llc_bank,signoff --release,make THREADS=11 SIGNOFF_ARGS=--release signoff in a fresh clone of c5cf177 with an empty build folder (SIGNOFF PASS; release 1.1),9.5,not kept,9.2,0,0,1857.9,17915.9,48.1,release.rst
+clean-4,llc_tag,signoff --release,same run (SIGNOFF PASS),70.5,not kept,10.3,0,0,5475.8,15049.4,46.3,release.rst
+clean-4,llc_slice,signoff --release,same run (SIGNOFF PASS; final DEF equal to fix-1's),128.2,not kept,5.9,0,0,5445.0,122276.0,75.4,release.rst
+clean-4,llc_tag_eco,signoff --release,same run (SIGNOFF PASS; 68 cells added),62.8,not kept,10.3,0,0,5480.8,15049.4,46.4,release.rst
+clean-4,llc_slice_eco,signoff --release,same run (SIGNOFF PASS; 122 cells added and none resized or moved),83.5,not kept,5.3,0,0,5457.7,122276.0,75.5,release.rst
+clean-4,all,own scripts,same run: gatesim flat-timing flat-timing-fails final-check supply-check eco-scan-shift eco-final-check macro-place-check-fails (all passed),not run,not run,not run,not run,not run,not run,not run,not run,release.rst
+drc-5,llc_slice,signoff drc,fix-1 layout (final DEF equal to clean-4's) with --only drc --seed 3 (passed; no judged marker),not run,not run,not run,0,0,5445.0,122276.0,75.4,clean_signoff.rst
+ci-2,all,ci,.ci/run on a fresh clone of b6c1a6b with an empty HOME (23 passed; 1040 s of steps),not run,not run,not run,not run,not run,not run,not run,not run,clean_signoff.rst
