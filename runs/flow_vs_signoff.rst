@@ -255,6 +255,49 @@ The sign-off figures were also taken again on the same copies of the partitions'
 figures of signoff-12 and signoff-13 to the femtosecond, with SIGNOFF PARTIAL, since the other checks were left
 out.
 
+The divided clock with both corners loaded
+------------------------------------------
+
+With several corners in one session, the timer can give a divided clock the slow corner's latency up to its divider
+at the fast corner too, and a flow would then repair hold misses that sign-off, one corner at a time, does not see.
+The top's ``clk_axi`` is such a clock (a generated clock on the divider's clock gate), and the stages after
+placement load both corners. Run latency-1 (``make latency-probe``) opened the top's final layout of run clean-4
+with its SPEF twice in the layout tool, once with the slow and the fast corner loaded as the routing stage loads them and once with the fast
+corner alone, and reported at the fast corner the hold path into ``u_axi.axi_rdata[22]`` (launched and captured by
+``clk_axi``) and the input path from ``div_phase`` to ``u_divider.gate_enable``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At the fast corner
+     - Slow and fast loaded
+     - Fast alone
+   * - ``clk_axi`` at the divider's gate output, early and late
+     - 188.70 and 215.54 ps
+     - 188.70 and 215.54 ps
+   * - ``clk_axi`` at ``u_axi.axi_rdata[22]``, early and late
+     - 256.69 and 293.70 ps
+     - 256.69 and 293.70 ps
+   * - hold slack into ``u_axi.axi_rdata[22]``
+     - 66.28 ps
+     - 66.28 ps
+   * - hold slack from ``div_phase`` to ``u_divider.gate_enable``
+     - 23.72 ps
+     - 21.11 ps
+
+The divided clock's arrivals are the same in both sessions, so the flow does not give ``clk_axi`` the slow
+corner's latency at the fast corner, and this does not explain the flow's reading of the AXI4-Lite paths (see the
+run record of the AXI4-Lite hold in ``runs/clock_tree_scan_order.rst``). The input path from ``div_phase`` differs
+in its reference: the constraints count port delays from the register whose clock arrival is nearest the mean, and
+with both corners loaded that register is ``u_return.stage_la[0][11]`` (255.05 ps at the fast corner), with the fast
+corner alone ``u_read.head[0]`` (252.45 ps). In the flow's sessions with both corners loaded, the core clock's
+port budgets at the fast corner therefore count from an edge 2.6 ps later, so input hold reads 2.6 ps better and
+output hold 2.6 ps worse than with the fast corner alone, which is how sign-off loads the corners (sign-off
+extracts again and may name another register near the mean).
+The final timing reports run one corner a session and are not affected. Only these two paths were compared; the
+logs are ``build/checks/latency_probe_two.log`` and ``latency_probe_one.log`` of ``make latency-probe``
+(``scripts/latency_probe.mk``, ``scripts/latency_probe.tcl``), run in clean-4's build folder at one thread.
+
 Open points
 -----------
 
