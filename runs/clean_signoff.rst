@@ -372,6 +372,14 @@ cells, seed 2 (drc-4) 252 and seed 3 247; the pairs share 152 (default and seed 
 151 (seeds 2 and 3), and the three draws together cover 422 of the 1,296 cells of the closed top. The other 874
 cells have not been checked by the sign-off deck on this layout.
 
+Runs drc-6 and drc-7 drew the ECO top's windows with seeds 2 and 3 (``signoff run signoff/llc_slice_eco.toml -j 7
+--only drc --seed N``, each with an output folder of its own, side by side in clean-4's build folder after the run).
+Both passed with no judged marker, in 3,142 s and 3,008 s (142,997 and 141,761 stock markers), excerpt in
+``runs/excerpts/drc-6-7_llc_slice_eco.txt``. A first start of the pair had stopped on a full disk while cutting
+window clips (errno 28 from the clip writer); stale build folders of earlier runs were removed and the pair started
+again. Binned as above, clean-4's default draw on the ECO top covers 246 grid cells, seed 2 252 and seed 3 246, and
+the three together 421 of the 1,296.
+
 CI
 --
 

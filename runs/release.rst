@@ -141,7 +141,8 @@ What was not run
 
 * The top's drc covers 260 of its 1,296 windows a run. With the drc draws of seeds 2 and 3 (runs drc-4 and drc-5,
   on the layout of fix-1, whose final DEF clean-4 built again byte for byte), 422 of the die's 1,296 grid cells
-  have been checked on the closed top, with no judged marker. The ECO top's drc ran on the default draw only.
+  have been checked on the closed top, with no judged marker. On the ECO top, the same seeds (runs drc-6 and
+  drc-7, after the release run, in its build folder) cover 421, with no judged marker.
 * Crosstalk is analysed at no level.
 
 Release 1.0
