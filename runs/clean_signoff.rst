@@ -385,4 +385,6 @@ CI
 
 Run ci-2 is ``.ci/run`` on a fresh clone of commit b6c1a6b with an empty home: 23 of 23 steps passed in 1,040 s of
 steps (09:25 to 09:43 UTC, beside clean-4's sign-off of the ECO levels). The commits after c5cf177 that it covers rename the
-equivalence rules' make include and give the four-state bench a make target; no flow input changed.
+equivalence rules' make include and give the four-state bench a make target; no flow input changed. Run ci-3 is the
+same on commit 8a2ce20, which adds ``make latency-probe`` (a new make include): 23 of 23 in 1,150 s of steps
+(11:39 to 11:58 UTC, alone on the machine).

@@ -207,3 +207,4 @@ ci-2,all,ci,.ci/run on a fresh clone of b6c1a6b with an empty HOME (23 passed; 1
 latency-1,llc_slice,probe,make THREADS=1 latency-probe in clean-4's build folder: fast-corner paths with both corners loaded and with the fast corner alone (clk_axi arrivals equal; div_phase reference 2.6 ps apart),not run,not run,not run,not run,not run,5445.0,122276.0,75.4,flow_vs_signoff.rst
 drc-6,llc_slice_eco,signoff drc,clean-4's ECO top with --only drc --seed 2 (passed; no judged marker),not run,not run,not run,0,0,5457.7,122276.0,75.5,clean_signoff.rst
 drc-7,llc_slice_eco,signoff drc,clean-4's ECO top with --only drc --seed 3 (passed; no judged marker),not run,not run,not run,0,0,5457.7,122276.0,75.5,clean_signoff.rst
+ci-3,all,ci,.ci/run on a fresh clone of 8a2ce20 with an empty HOME (23 passed; 1150 s of steps),not run,not run,not run,not run,not run,not run,not run,not run,clean_signoff.rst
