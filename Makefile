@@ -175,7 +175,7 @@ $(call level_dir,$(1))/grid.odb: $(call level_dir,$(1))/grid.stamp
 # Placement, scan chains and design repair
 $(call stamp_rule,$(1),place,$(call level_dir,$(1))/grid.odb $(call level_sdc,$(1)) flow/scripts/place.tcl \
   flow/scripts/open.tcl flow/scripts/scan_stitch.tcl flow/scripts/port_buffers.tcl flow/scripts/report.tcl \
-  $(wildcard $(HOOKS_DIR)/*.tcl),\
+  flow/scripts/spares.tcl flow/scripts/spare_ties.tcl $(wildcard $(HOOKS_DIR)/*.tcl),\
   $(PNR_VERSION) $(call pnr_env,$(1),place,slow))
 $(call level_dir,$(1))/place.odb: $(call level_dir,$(1))/place.stamp
 	$$(call run_step,$(1),place,env $(call pnr_env,$(1),place,slow) $(PNR) flow/scripts/place.tcl)

@@ -214,6 +214,81 @@ flow after placement. Chains 12 to 23 run through the tag partition and chains 2
 each, entering and leaving at the partitions' own scan ports. The reset synchronizers stay off the chains. The
 limit is 1,000 flops a chain.
 
+Spare cells
+-----------
+
+Every level carries spare cells in its base revision, so that a fix found after the base layers are made can be
+done in metal alone. They sit in clusters beside the logic where late changes fall, about 1.5% of each level's
+cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cluster
+     - Groups
+     - Placed at the median of the registers
+   * - ``llc_bank``
+     - ``command``
+     - 6
+     - ``u_command.*``, the command pipeline
+   * - ``llc_bank``
+     - ``merge``
+     - 6
+     - ``input_be_q``, ``poison_q``, ``read_check_q``, around the ECC merge of a partial write
+   * - ``llc_tag``
+     - ``count``
+     - 10
+     - ``u_reuse.*``, the reuse counters
+   * - ``llc_tag``
+     - ``victim``
+     - 9
+     - ``s2_*`` and ``s3_evict_*``, the victim choice between the second and third stage
+   * - ``llc_tag``
+     - ``pst``
+     - 9
+     - ``u_pst.*``, the prefetch stream table
+   * - ``llc_slice``
+     - ``axi``
+     - 10
+     - ``u_registers.*`` and ``u_axi.*``, the AXI4-Lite slave and the registers at the east end
+   * - ``llc_slice``
+     - ``scheduler``
+     - 8
+     - ``u_scheduler.*``
+   * - ``llc_slice``
+     - ``hub``
+     - 8
+     - ``u_request.*``, ``u_miss.*`` and ``u_return.*``, the hub's port registers and return path
+
+A group is the smallest set from which a small change can be built. Its mix follows what the levels' netlists are
+made of: complex AND-OR gates, inverters and buffers are most of the logic, a tenth of the bank's cells are the ECC
+code's XOR gates, and flops are 14% of the bank's cells, a quarter of the tag partition's and a third of the
+top's. A group holds two NAND2x1, two NOR2x1 and two INVx2, one each of AOI21x1, OAI21x1, AOI22x1, BUFx2, BUFx4,
+TIEHIx1 and TIELOx1, and in the tag partition and the top one OAI22x1, one XOR2x1 and two SDFHx1. The bank's group
+has two XOR2x1 and one SDFHx1, and no OAI22x1. All are regular-Vt cells, so they leak least and leave the SLVT
+share alone. A gate that the nearest cluster lacks is built from NAND2 and INV, or taken from the next cluster.
+
+The cells are added by ``flow/scripts/spares.tcl`` after global placement, from the settings ``SPARE_CLUSTERS``
+and ``SPARE_MIX`` in ``flow/LEVEL/config.mk``. The script finds each cluster's registers by name, lays its groups
+out in rows around their median position, and locks them while incremental placement runs, so legalization only
+moves them to the nearest free sites. ``flow/scripts/spare_ties.tcl`` then ties every data input low, eight
+inputs to a TIELOx1, and marks the gates, the ties and the tie nets dont_touch, so that no repair step removes,
+resizes or buffers them. Outputs stay open. The spares are named ``spare_CLUSTER_N`` and their ties
+``tie_spare_CLUSTER_N``.
+
+Spare flops are clock sinks and scan flops from the start. Their clock pin is on the level's ``clk`` net before
+the tree is built, so the tree drives them like any other register, and the scan stitch takes them into the
+chains by location. A change that uses one then needs no edit of the clock tree or the chains, only its data pin
+and output, and the tree of a metal change stays frozen. The cost is small: 20 flops in each bank, 56 in the tag
+partition and 52 in the top add under 1% of each level's clock sink load, and a chain grows by at most a few flops
+(every chain stays under 1,000). The flops are kept free until the tree is built, because the tree builder stops
+on a flop that repair may not touch, and dont_touch from then on.
+
+The final-layout check (``make final-check``) counts each cluster's spares by master against its groups and mix,
+and fails when a data input is not on a tie cell or an output reaches anything but the scan chains. A layout made
+by a metal change names the spares that it uses, and those must be used.
+
 Checks
 ------
 
@@ -230,8 +305,9 @@ Checks
 * at the top, the partitions in R0, channels at most 12 um wide and free of rows, and nothing above M6 in a
   partition's view,
 * every chain traced from ``scan_in[k]`` to ``scan_out[k]`` through repeaters and partitions, under 1,000 flops, and
-  every flop but the synchronizers on a chain.
+  every flop but the synchronizers on a chain,
+* each cluster's spare cells by master, every spare data input tied, and no spare output used.
 
 You run it with ``make floorplan-check-LEVEL``. Each item prints PASS or FAIL, or OPEN where signoff/pending lists
-it. ``make floorplan-check-fails`` runs it on ``tests/cases/floorplan_bad``, a floorplan with ten faults, and fails
-unless every one of them is reported.
+it. ``make floorplan-check-fails`` runs it on ``tests/cases/floorplan_bad``, a floorplan whose faults fail fifteen
+items, and fails unless every one of them is reported.

@@ -786,6 +786,138 @@ foreach inst $cells {
 }
 verdict flops_on_chains [expr {![llength $unscanned]}] "[llength $unscanned] flops off the chains [lrange $unscanned 0 4]"
 
+# Spare cells
+# The flow's settings give each cluster's groups and the mix of a group. Every spare must be there with its master,
+# every data input tied, and no output may reach anything but the scan chains. A layout made by a metal change
+# names the spares that it uses in CHECK_SPARES_USED: those are counted, and must be used.
+set spare_text ""
+if {[dict exists $settings ${level}_spares]} {
+  set spare_text [dict get $settings ${level}_spares]
+}
+set spare_clusters {}
+set spare_mix {}
+regexp {SPARE_CLUSTERS="([^"]*)"} $spare_text -> spare_clusters
+regexp {SPARE_MIX="([^"]*)"} $spare_text -> spare_mix
+regexp {SPARE_FLAVOUR=(\S+)} $spare_text -> spare_flavour
+set spares_used [expr {[info exists ::env(CHECK_SPARES_USED)] ? $::env(CHECK_SPARES_USED) : {}}]
+verdict spare_setting [expr {[llength $spare_clusters] && [llength $spare_mix] && [info exists spare_flavour]}] \
+  "${level}_spares names [llength $spare_clusters] clusters and [llength $spare_mix] masters a group"
+
+# Loads of a net other than the scan path, across repeaters
+proc functional_loads {net} {
+  set found {}
+  set waiting [list $net]
+  set seen {}
+  while {[llength $waiting]} {
+    set net [lindex $waiting 0]
+    set waiting [lrange $waiting 1 end]
+    if {[$net getName] in $seen} {
+      continue
+    }
+    lappend seen [$net getName]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && ![string match scan_out* [$bterm getName]]} {
+        lappend found [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[$master isBlock] && [string match scan_in* $pin]} {
+        continue
+      } elseif {[is_scan_flop $master] && $pin eq "SI"} {
+        continue
+      } elseif {[is_repeater $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend waiting [$out getNet]
+          }
+        }
+      } else {
+        lappend found "[$inst getName]/$pin"
+      }
+    }
+  }
+  return $found
+}
+
+# Sort the spares by cluster and master
+set spare_found [dict create]
+set untied {}
+set used {}
+set unused_listed $spares_used
+set spare_total 0
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_([a-z]+)_[0-9]+$} [$inst getName] -> cluster]} {
+    continue
+  }
+  incr spare_total
+  set master [$inst getMaster]
+  dict incr spare_found "$cluster [$master getName]"
+  set listed [expr {[$inst getName] in $spares_used}]
+  if {$listed} {
+    set unused_listed [lsearch -all -inline -not -exact $unused_listed [$inst getName]]
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      if {$pin in {CLK SE SI}} {
+        if {$net eq "NULL"} {
+          lappend untied "[$inst getName]/$pin"
+        }
+        continue
+      }
+      set tied 0
+      if {$net ne "NULL"} {
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied} {
+        lappend untied "[$inst getName]/$pin"
+      }
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [llength [functional_loads $net]]} {
+      lappend used "[$inst getName]/$pin"
+    }
+  }
+}
+
+# Count each cluster against its groups and mix
+foreach cluster $spare_clusters {
+  lassign [split $cluster :] name groups
+  set missing {}
+  set expected 0
+  set count 0
+  foreach entry $spare_mix {
+    lassign [split $entry :] cell per_group
+    set master ${cell}_ASAP7_75t_$spare_flavour
+    set want [expr {$groups * $per_group}]
+    set have [expr {[dict exists $spare_found "$name $master"] ? [dict get $spare_found "$name $master"] : 0}]
+    incr expected $want
+    incr count $have
+    if {$have != $want} {
+      lappend missing "$cell $have of $want"
+    }
+  }
+  verdict spares_$name [expr {$count == $expected && ![llength $missing]}] \
+    "$count spares of $expected in $groups groups [lrange $missing 0 4]"
+}
+verdict spare_inputs [expr {$spare_total && ![llength $untied]}] \
+  "[llength $untied] spare inputs not tied or not joined [lrange $untied 0 4]"
+verdict spare_outputs [expr {$spare_total && ![llength $used]}] \
+  "[llength $used] spare outputs with a load off the scan chains [lrange $used 0 4]"
+verdict spares_used [expr {![llength $unused_listed]}] \
+  "[llength $spares_used] spares used by a metal change, [llength $unused_listed] of them missing [lrange $unused_listed 0 4]"
+puts "check_floorplan: $spare_total spare cells, [llength $spares_used] of them used"
+
 # Report
 puts "check_floorplan: $level $passed passed, $failed failed, $listed open"
 puts "$passed passed, $failed failed"

@@ -18,8 +18,15 @@ llc_bank_floorplan := CORE_UTILIZATION=46 CORE_WIDTH=129.6 CORE_HEIGHT=138.24 OU
 # Power grid
 llc_bank_grid := $(llc_bank_straps)
 
+# Spare cells
+# Twelve groups, about 1.5% of the cells, serve the command logic and the ECC merge (the byte enables, poison and
+# check bits around it). The mix follows the bank's logic, whose XOR and XNOR gates of the ECC code are a tenth of
+# its cells, so each group has two XOR gates.
+llc_bank_spares := SPARE_FLAVOUR=R SPARE_CLUSTERS="command:6:u_command.* merge:6:input_be_q*+poison_q*+read_check_q*" \
+  SPARE_MIX="NAND2x1:2 NOR2x1:2 INVx2:2 AOI21x1:1 OAI21x1:1 AOI22x1:1 XOR2x1:2 BUFx2:1 BUFx4:1 TIEHIx1:1 TIELOx1:1 SDFHx1:1"
+
 # Placement
-llc_bank_place := PLACE_DENSITY=0.40
+llc_bank_place := PLACE_DENSITY=0.40 $(llc_bank_spares)
 
 # Clock tree
 # The scan enable keeps a fifth of its slew limit in hand on placement estimates, and a tenth on global routes.

@@ -14,12 +14,24 @@ llc_slice_SCAN_CHAINS := 12
 llc_slice_floorplan := CHANNEL=10 TAG_CHANNEL=12 MAX_CHANNEL=12 KEEPOUT=2 BAND=10 EAST_END=20 \
   OUTLINE_LATTICE=1.728 OUTLINE_LATTICE_Y=4.32 DIE_WIDTH=808.704 DIE_HEIGHT=151.2
 
+# Spare cells
+# Twenty-six groups, about 1.5% of the cells. The registers block sits in the hub beside bank 0, next to the event
+# sources that it counts, and gets its own cluster. The AXI4-Lite slave's handshake flops are at the east end, by
+# the AXI pins, and its data flops along the north band, so the slave's cluster follows the handshake. The
+# scheduler and the hub's port registers and return path get the others. A third of the top's cells are flops, so
+# each group has two.
+llc_slice_spares := SPARE_FLAVOUR=R SPARE_CLUSTERS="registers:8:u_registers.* \
+  axi:4:u_axi.*_seen*+u_axi.busy*+u_axi.prefer_read*+u_axi.write_ready*+u_axi.axi_bvalid*+u_axi.axi_arready* \
+  scheduler:8:u_scheduler.* hub:6:u_request.*+u_miss.*+u_return.*" \
+  SPARE_MIX="NAND2x1:2 NOR2x1:2 INVx2:2 AOI21x1:1 OAI21x1:1 AOI22x1:1 OAI22x1:1 XOR2x1:1 BUFx2:1 BUFx4:1 TIEHIx1:1 \
+  TIELOx1:1 SDFHx1:2"
+
 # Placement
 # Every tied pin gets its own tie cell, a micron from it where the rows allow. The synthesized netlist has one tie
 # cell of each value, and the tree of buffers behind it ran up to bank 3's return-bus inputs, which the top ties
 # to zero. Setup is repaired at placement too. The AXI4-Lite read-data registers sit 600 um from their pins, and
 # on the placement views of the partitions the buffers of design repair alone missed their output budget.
-llc_slice_place := PLACE_DENSITY=0.50 TIE_SEPARATION=1 PLACE_SETUP_MARGIN=10
+llc_slice_place := PLACE_DENSITY=0.50 TIE_SEPARATION=1 PLACE_SETUP_MARGIN=10 $(llc_slice_spares)
 
 # Clock tree
 # The partitions' timing models carry their own tree's latency at the clk pin, and the builder clocks each
@@ -31,10 +43,12 @@ llc_slice_cts := CLOCK_BUFFER=BUFx12f_ASAP7_75t_SL MAX_SKEW=30 MAX_CLOCK_SLEW=50
   HOLD_CELLS="HB*xp67_ASAP7_75t_R" ESTIMATE_RULES=1 HOLD_PAD_MISSED_ONLY=1
 
 # Routing
-# Design repair on the global routes keeps to the limits alone and adds no buffers against crosstalk, which no
-# limit asks for and which no level analyses. The top places no via within the half micron of each partition's
+# Hold is repaired to 15 ps on the global routes, since the mesh inputs' hold read 9 ps less on the extracted
+# detailed routes than on the global routes (run spare-top-1, mesh_fill_data into u_fill.beat_data). Design repair
+# on the global routes keeps to the limits alone and adds no buffers against crosstalk, which no limit asks for
+# and which no level analyses. The top places no via within the half micron of each partition's
 # edge that its abstract draws exactly, since the abstract holds the partition's metal there but not its vias.
-llc_slice_route := ROUTE_ADJUSTMENTS="M2-M7 0.25" SETUP_MARGIN=10 HOLD_MARGIN=10 ROUTE_MAX_MISS=25 \
+llc_slice_route := ROUTE_ADJUSTMENTS="M2-M7 0.25" SETUP_MARGIN=10 HOLD_MARGIN=15 ROUTE_MAX_MISS=25 \
   SCAN_ENABLE_SLEW_MARGIN=10 SCAN_ENABLE_HOLD=cells TEST_CONTROL_TREES="scan_en test_mode" \
   HOLD_CELLS="HB*xp67_ASAP7_75t_R" ESTIMATE_RULES=1 HOLD_PAD_MISSED_ONLY=1 \
   CROSSTALK_REPAIR=0 \

@@ -19,7 +19,14 @@ llc_tag_floorplan := CORE_UTILIZATION=44 CORE_WIDTH=217.728 CORE_HEIGHT=69.12 OU
 llc_tag_grid := $(llc_tag_straps)
 
 # Placement
-llc_tag_place := PLACE_DENSITY=0.55
+# Spare cells
+# Twenty-eight groups, about 1.5% of the cells, serve the reuse counters, the victim choice between the second and
+# third stage, and the PST. A quarter of the partition's cells are flops, so each group has two.
+llc_tag_spares := SPARE_FLAVOUR=R SPARE_CLUSTERS="count:10:u_reuse.* victim:9:s2_*+s3_evict_* pst:9:u_pst.*" \
+  SPARE_MIX="NAND2x1:2 NOR2x1:2 INVx2:2 AOI21x1:1 OAI21x1:1 AOI22x1:1 OAI22x1:1 XOR2x1:1 BUFx2:1 BUFx4:1 TIEHIx1:1 \
+  TIELOx1:1 SDFHx1:2"
+
+llc_tag_place := PLACE_DENSITY=0.55 $(llc_tag_spares)
 
 # Clock tree
 # The scan enable keeps a fifth of its slew limit in hand on placement estimates, and a tenth on global routes.

@@ -20,6 +20,15 @@ if {$::env(SCAN_CHAINS) > 0} {
 # Buffer the scan enable
 source flow/scripts/scan_enable.tcl
 
+# Keep the spare flops from repair
+# They stay free until the tree is built and the chains are stitched again, since the builder stops on a flop that
+# repair may not touch.
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_[a-z]+_[0-9]+$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Time against the built tree
 # The port budgets count from the mean clock arrival at the registers, which exists only now.
 estimate_parasitics -placement

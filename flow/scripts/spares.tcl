@@ -1,0 +1,101 @@
+# Spare cells
+
+# Settings
+# SPARE_CLUSTERS lists NAME:GROUPS:PATTERNS, the patterns (joined by +) being the names of the registers that the cluster serves.
+# SPARE_MIX lists MASTER:COUNT for one group, and every master takes the flavour SPARE_FLAVOUR.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set flavour $::env(SPARE_FLAVOUR)
+set spare_pitch_x 1.512
+set spare_pitch_y 1.08
+
+# Centre of the registers that match a list of patterns, in dbu
+# The median is taken on each axis, so that a few registers far from the rest do not pull the cluster away.
+proc spare_centre {block patterns} {
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set name [$inst getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set box [$inst getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        break
+      }
+    }
+  }
+  if {[llength $xs] == 0} {
+    error "spares: no register matches $patterns"
+  }
+  set middle [expr {[llength $xs] / 2}]
+  list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle] [llength $xs]
+}
+
+# Net of a port
+proc spare_port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "spares: no net on port $name"
+  }
+  return [$bterm getNet]
+}
+
+# Read the group's mix
+set mix {}
+foreach entry $::env(SPARE_MIX) {
+  lassign [split $entry :] cell count
+  set master [$db findMaster ${cell}_ASAP7_75t_$flavour]
+  if {$master eq "NULL"} {
+    error "spares: no master ${cell}_ASAP7_75t_$flavour"
+  }
+  lappend mix $master $count
+}
+
+# Create the spares of each cluster beside its registers
+# Spare flops are clock sinks of the main clock and carry the scan enable, so the tree and the chains take them in
+# like any other flop. The cells are locked until incremental placement is over, and only then legalized. The
+# other spares are kept from repair once their inputs are tied.
+set clock_net [spare_port_net $block clk]
+set scan_enable [spare_port_net $block scan_en]
+set core [$block getCoreArea]
+set total 0
+foreach cluster $::env(SPARE_CLUSTERS) {
+  lassign [split $cluster :] name groups patterns
+  lassign [spare_centre $block [split $patterns +]] centre_x centre_y registers
+
+  # Lay the cluster out in rows around its centre
+  set cells {}
+  for {set group 0} {$group < $groups} {incr group} {
+    foreach {master count} $mix {
+      for {set copy 0} {$copy < $count} {incr copy} {
+        lappend cells $master
+      }
+    }
+  }
+  set columns [expr {int(ceil(sqrt([llength $cells] * $spare_pitch_y / $spare_pitch_x)))}]
+  set rows [expr {int(ceil(double([llength $cells]) / $columns))}]
+  set pitch_x [ord::microns_to_dbu $spare_pitch_x]
+  set pitch_y [ord::microns_to_dbu $spare_pitch_y]
+  set left [expr {max([$core xMin], min([$core xMax] - $columns * $pitch_x, $centre_x - $columns * $pitch_x / 2))}]
+  set bottom [expr {max([$core yMin], min([$core yMax] - $rows * $pitch_y, $centre_y - $rows * $pitch_y / 2))}]
+
+  set index 0
+  foreach master $cells {
+    set inst [odb::dbInst_create $block $master "spare_${name}_$index"]
+    $inst setLocation [expr {$left + ($index % $columns) * $pitch_x}] [expr {$bottom + ($index / $columns) * $pitch_y}]
+    $inst setPlacementStatus LOCKED
+    if {[$master isSequential]} {
+      [$inst findITerm CLK] connect $clock_net
+      [$inst findITerm SE] connect $scan_enable
+    }
+    incr index
+  }
+  puts [format "spares: %s, %d cells in %d groups at (%.1f, %.1f) um, the median of %d registers" $name $index \
+    $groups [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y] $registers]
+  incr total $index
+}
+puts "spares: $total cells"
