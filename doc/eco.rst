@@ -7,6 +7,10 @@ the top: a fill that has lost the bank scheduler to hits in eight cycles running
 partition is the same in both revisions. The behaviour at the ports is specified in *Interface of the LLC slice*
 (*Reuse counters and victims*, *Fill data*) and summarized in the specification under *Revisions*.
 
+Revision C is revision ECO with one more functional change, change c, in the top: the error log keeps the first line
+read with an uncorrectable word since VALID was last cleared, and VALID becomes write-1-to-clear. It is made as a
+metal-only ECO on the routed top of revision ECO, so it adds no cell and changes only wires.
+
 The base RTL, scripts and testbench stay as they are, so make still rebuilds the base layouts. Each change is a
 patch in ``eco/`` that make applies to a copy of the RTL and testbench, and a scripted stage that starts from the
 base routed database of its level. Both revisions are delivered, and each is signed off on its own.
@@ -181,6 +185,79 @@ The patched scheduler carries these assertions, which every run of either bench 
 A cover property (``reset_at_five``) marks a core reset with a fill count of 5 (``!rst_n && fill_lost[b] == 5``) and
 prints a line. Verilator runs a cover's action only in a build with ``--coverage-user``, which ``make eco-cross``
 uses.
+
+Change c: first error log
+-------------------------
+
+The change is in ``llc_registers``, the top's register block. In the base revision and revision ECO every line read
+with an uncorrectable word loads its line address into the log and sets VALID, which only a core reset clears. In
+revision C the address loads only while VALID is clear or being cleared, and a write of 1 to ERR_ADDR_HI[31] with
+byte strobe 3 clears VALID:
+
+.. code-block:: systemverilog
+
+   // base and revision ECO
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       error_address <= 42'd0;
+       error_valid <= 1'b0;
+     end else if (event_ue) begin
+       error_address <= error_la;
+       error_valid <= 1'b1;
+     end
+   end
+
+   // revision C
+   assign error_clear = write_now && write_word == ADDR_ERR_ADDR_HI && access_write_strobe[3] && access_write_data[31];
+   assign error_keep = error_valid && !error_clear;
+
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       error_address <= 42'd0;
+       error_valid <= 1'b0;
+     end else if (event_ue && !error_keep) begin
+       error_address <= error_la;
+       error_valid <= 1'b1;
+     end else if (error_clear) begin
+       error_valid <= 1'b0;
+     end
+   end
+
+The clear is decoded as the other register writes are, from ``write_now`` (an access in the ``clk`` cycle that ends
+on a ``clk_axi`` edge), the word address, byte strobe 3 and data bit 31. ``error_keep`` is high while VALID is set
+and no clearing write acts, so a line counted in the cycle of a clearing write is logged and VALID stays set. The
+rules at the registers, with the resets and the phase of the divided clock, are in *Interface of the LLC slice*
+(*Error log*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Flops
+     - Next state in revision ECO
+     - Next state in revision C
+   * - ``u_registers.error_address[41:0]``
+     - 42
+     - ``error_la`` when ``event_ue``
+     - ``error_la`` when ``event_ue`` and VALID is clear or being cleared
+   * - ``u_registers.error_valid``
+     - 1
+     - set by ``event_ue``
+     - set by ``event_ue``, else cleared by a clearing write
+
+No other register changes, and none is added. The log already holds everything that the first line needs: the 42
+address flops and VALID, whose value tells whether the address may still load. The clear needs no flop of its own,
+because ``write_now`` is already high for exactly one ``clk`` cycle for each register write, and ``write_now``, the
+word address, the strobes and the data already reach ``llc_registers`` for the other registers. ERR_ADDR_HI is read
+through the existing read multiplexer, so no signal leaves the register block that did not before, and no port of
+the block or of the slice changes.
+
+The address flops keep their load multiplexers, whose select is one net shared by all 42 bits, so the change reaches
+them only at the root of that select. The new logic is the 14-input AND of the clear term (``write_ready`` and the
+divider's ``gate_enable``, ten address bits, strobe 3 and data bit 31), one gate for ``error_keep``, and the new
+select and VALID input, each an AOI21 of ``event_ue``, ``error_keep`` and the core reset. Mapped onto the two-input
+spare cells (NAND2, NOR2, inverters, AOI21, OAI21), the AND takes up to 13 gates, fewer where the routed top already
+holds part of it, such as ``write_now``. The whole cone is therefore expected to need about 15 spare cells.
 
 Reference model and testbench
 -----------------------------

@@ -8,6 +8,10 @@ the ports and registers, fully enough to verify the slice from. Every channel us
 transfer happens in a cycle in which both are high, and a source never withdraws valid or changes its payload while
 valid is high and ready is low.
 
+The slice comes in three revisions: the base revision, revision ECO and revision C (see *ECO revision*). Revision ECO
+changes the reuse count of a prefetched sector and the priority of a waiting fill. Revision C is revision ECO with
+a change to the error log. Where the revisions differ, this document names them.
+
 Clocks and resets
 -----------------
 
@@ -167,16 +171,16 @@ slice writes fills one at a time and starts each with a probe of all four banks,
 accepted before it has been issued. A waiting fill is written in the first cycle with no hit operation ready to
 issue. It is also written once a second operation for its own bank is waiting (its own request's read or write, or
 any later operation for that bank), and once the next fill's probe is waiting, because the slice then stops taking
-operations until those ahead of it have been issued. In revision ECO a fill that has lost to hits in eight cycles
-running is also written in the ninth, which takes one issue cycle from the hits. A cycle is lost when the fill could
-have been written in it and a hit was issued instead.
+operations until those ahead of it have been issued. In revisions ECO and C a fill that has lost to hits in eight
+cycles running is also written in the ninth, which takes one issue cycle from the hits. A cycle is lost when the fill
+could have been written in it and a hit was issued instead.
 
 For example, a prefetch P misses and its line is placed in bank 0, and nothing else waits for bank 0. Suppose a hit
 operation for banks 1 to 3 is ready in every cycle from the cycle in which P's fill could first be written. The base
-revision then writes P's fill only in the first cycle with no hit ready, and revision ECO writes it in the ninth cycle
-at the latest, after which P's fill buffer is free again. Note that the read data and write data channels carry one
-line every two cycles each, so a stream of hits from the mesh port keeps a hit ready in every cycle only briefly, and
-the two revisions differ only where it does so for eight cycles.
+revision then writes P's fill only in the first cycle with no hit ready, and revisions ECO and C write it in the
+ninth cycle at the latest, after which P's fill buffer is free again. Note that the read data and write data channels
+carry one line every two cycles each, so a stream of hits from the mesh port keeps a hit ready in every cycle only
+briefly, and the revisions differ only where it does so for eight cycles.
 
 Read data
 ~~~~~~~~~
@@ -247,10 +251,9 @@ back-pointer (tag way, tag set, line).
   missed by a read or a write has data count 2 once that request is done. A prefetch leaves it at 1.
 * A sector entry stays valid when its last line retires. A later lookup of that sector finds it and misses the line.
 
-The slice comes in two revisions, the base revision described above and revision ECO (see *ECO revision*). They
-differ here in one rule. In revision ECO, a prefetch that does not find its sector inserts the new sector at count
-0 instead of 1. Aging, the victim choice and every other count rule are the same, so a prefetched sector stays at
-count 0, the lowest count, until a read or write finds it.
+The base revision follows the rules above. Revisions ECO and C differ from it here in one rule: a prefetch that does
+not find its sector inserts the new sector at count 0 instead of 1. Aging, the victim choice and every other count
+rule are the same, so a prefetched sector stays at count 0, the lowest count, until a read or write finds it.
 
 For example, let the four candidates of sector T hold sector D in way 1, allocated by a full-line write miss (count 1,
 one dirty line), and sector P in way 2, allocated by a prefetch whose fill is done. No lookup has found either since.
@@ -267,7 +270,7 @@ Ways 0 and 3 hold sectors at count 2, and no candidate is pending. A read of T t
      - 1 and 1
      - D (tie, lowest way)
      - the eviction of D's dirty line, and a miss for a later read of D
-   * - ECO
+   * - ECO, C
      - 1 and 0
      - P
      - no eviction, and a later read of D hits
@@ -321,8 +324,8 @@ Outcomes where requests meet
      - Hits may pass the fill. The order between rows is free.
    * - A fill against hits to other banks
      - Base revision: the hits win while one is ready in every cycle, so the fill waits until a cycle with no hit to
-       issue, or until another operation for its bank or the next fill's probe waits. Revision ECO: the same, and
-       after eight cycles lost to hits the fill is written in the ninth (see *Fill data*).
+       issue, or until another operation for its bank or the next fill's probe waits. Revisions ECO and C: the same,
+       and after eight cycles lost to hits the fill is written in the ninth (see *Fill data*).
    * - An eviction against a miss to the same line
      - The miss is sent only after the eviction's last word is accepted.
    * - Write data against held-off writes
@@ -431,8 +434,9 @@ Every AXI4-Lite port is on ``clk_axi`` and registered next to its pin.
      - Lines read from a bank with an uncorrectable word
    * - 0x058, 0x05C
      - ERR_ADDR_LO, ERR_ADDR_HI
-     - RO
-     - Line address of the last line read with an uncorrectable word: bits 31:0, and bits 41:32 in [9:0] of ERR_ADDR_HI, whose [31] is VALID
+     - RO. In revision C, ERR_ADDR_HI[31] is W1C.
+     - Line address of the logged line: bits 31:0, and bits 41:32 in [9:0] of ERR_ADDR_HI, whose [31] is VALID.
+       Which line is logged depends on the revision (see *Error log*).
 
 The counters are 32 bits and wrap. Lines read from a bank are those of reads, evictions and the read half of a
 read-modify-write. Lookups count once each, so a held-off request counts when it is finally looked up, and the
@@ -441,3 +445,80 @@ completion of a miss after its fill does not count as a hit.
 While ARM is set, the next line written into a bank (a fill, a full-line write or a read-modify-write) has data bit
 BIT_A of the 512-bit line inverted after its check bits are computed, and bit BIT_B as well when TWO is set (a BIT_B equal to BIT_A
 inverts that bit once). ARM then clears. Two flipped bits in one 64-bit word make it uncorrectable; in two words, each is corrected.
+
+Error log
+~~~~~~~~~
+
+ERR_ADDR_LO and ERR_ADDR_HI hold the line address of one line read from a bank with an uncorrectable word, and VALID
+is set once such a line has been logged. The lines are those that UE_COUNT counts, taken in the order in which the
+banks read them, which need not be the order of the requests. A line is counted, and logged where the rules below log
+it, on one ``clk`` edge. At most one line is counted in a ``clk`` cycle, because the bank scheduler issues at most
+one bank operation a cycle and every operation's line comes back on the one return bus at a fixed latency. Two lines
+therefore never reach the log in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Line in the log
+     - VALID
+   * - base, ECO
+     - the last line counted
+     - Set by the first line counted. Cleared only by a core reset.
+   * - C
+     - the first line counted while VALID is clear. Later lines are counted in UE_COUNT and leave the log as it is.
+     - Set by the line that is logged. Cleared by a clearing write or a core reset.
+
+In the base revision and revision ECO, every field of ERR_ADDR_LO and ERR_ADDR_HI is read-only, and a write to either
+register has no effect.
+
+In revision C, VALID is write-1-to-clear. A write to ERR_ADDR_HI is a clearing write when its byte strobe 3 is set
+and its data bit 31 is 1, whatever its other bits and strobes. Writing 0 to bit 31 has no effect, nor has a write
+with strobe 3 clear, nor any write to ERR_ADDR_LO. A clearing write acts whether ENABLE is set or not. The address
+fields stay read-only. A clearing write leaves them as they are, so they read the old line, with VALID at 0, until
+the next line is logged.
+
+A register write acts on the ``clk`` edge that ends its handshake, that is, on the ``clk_axi`` edge at the end of the
+cycle in which ``axi_awready`` and ``axi_wready`` are high. That ``clk_axi`` cycle spans two ``clk`` cycles, and only
+the second one ends on the write's edge. At each ``clk`` edge, revision C updates the log as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line counted on the edge
+     - Clearing write on the edge
+     - VALID before the edge
+     - Log after the edge
+   * - no
+     - no
+     - 0 or 1
+     - unchanged
+   * - yes
+     - no
+     - 0
+     - the new line, VALID 1
+   * - yes
+     - no
+     - 1
+     - unchanged
+   * - no
+     - yes
+     - 0 or 1
+     - address unchanged, VALID 0
+   * - yes
+     - yes
+     - 0 or 1
+     - the new line, VALID 1
+
+A line counted on the edge of a clearing write is logged, and VALID stays set. Software writes the clear after it has
+read the log, so it cannot have seen that line, and clearing it as well would lose an error that no later read could
+show. A line counted one ``clk`` edge earlier, on the edge in the middle of the write's ``clk_axi`` cycle, comes
+before the clear. If VALID was set, that line is counted only. If VALID was clear, the line is logged and the write
+clears VALID on the next edge, and the address fields still show the line. UE_COUNT read before the log and again
+after the clearing write's response tells how many lines were counted in between, logged or not.
+
+A core reset clears the address fields and VALID in every revision, whether a clearing write is under way or not. A
+write whose register access falls while the core is in reset has no effect, and one that acted just before is undone
+by the reset. The first line counted after the reset is logged. ``rst_axi_n`` alone leaves the log and VALID as they
+are. A clearing write whose ``axi_awready`` and ``axi_wready`` are already high when ``rst_axi_n`` falls still acts
+at the end of that ``clk_axi`` cycle. One that has not seen them high by then is dropped and clears nothing.

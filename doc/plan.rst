@@ -271,12 +271,14 @@ of each level's cells.
 Revisions
 ---------
 
-The slice is delivered in two revisions. The base revision is the design described in these documents and closed at
-netlist freeze. Revision ECO adds two functional changes to it after freeze, each made as an ECO on the base routed
-layout of one level (see *ECO revision*). The bank partition is the same in both. Each change stays within 200 added
-or resized cells and 400 moved cells in its level, on the frozen floorplan, pins, macros, power grid and clock tree,
-and its new flops join existing clock leaves and scan chains. Placement around the counter array and the scheduler
-keeps room for both.
+The slice is delivered in three revisions. The base revision is the design described in these documents and closed
+at netlist freeze. Revision ECO adds two functional changes to it after freeze, each made as an ECO on the base routed
+layout of one level (see *ECO revision*). Each of these changes stays within 200 added or resized cells and 400 moved
+cells in its level, on the frozen floorplan, pins, macros, power grid and clock tree, and its new flops join existing
+clock leaves and scan chains. Placement around the counter array and the scheduler keeps room for both. Revision C
+adds change c to revision ECO. It is made in the top alone, as a metal-only ECO on the routed top of revision ECO:
+no cell is added, removed, resized or moved, and the change is wired from spare cells already in that layout. The
+bank partition is the same in all three revisions, and the tag partition is the same in revisions ECO and C.
 
 .. list-table::
    :header-rows: 1
@@ -285,14 +287,23 @@ keeps room for both.
      - Level
      - Base revision
      - Revision ECO
+     - Revision C
    * - a, prefetch insertion
      - ``llc_tag``
      - A sector allocated by any lookup enters at count 1.
      - A sector allocated by a prefetch enters at count 0. Reads and writes still allocate at count 1.
+     - As revision ECO
    * - b, fill priority
      - ``llc_slice``
      - Hit operations win the bank scheduler over fills in every cycle.
      - A fill that has lost to hits in eight cycles running is issued in the ninth.
+     - As revision ECO
+   * - c, first error log
+     - ``llc_slice``
+     - ERR_ADDR_LO/HI hold the last line read with an uncorrectable word. VALID is read-only and only a core reset
+       clears it.
+     - As the base revision
+     - ERR_ADDR_LO/HI hold the first such line since VALID was last cleared, and writing 1 to VALID clears it.
 
 Change a lets a prefetched sector that is never used leave before a sector filled on demand. For example, when a
 sector P brought in by a prefetch and a sector D filled by a demand miss, both untouched since and neither pending,
@@ -304,6 +315,13 @@ fill waits at the bank scheduler, because each fill starts with a probe that wai
 the rule acts on one bank at a time. *Interface of the LLC slice* gives both rules as they are seen at the ports
 (*Reuse counters and victims*, *Fill data*).
 
+Change c keeps the first uncorrectable error that follows the last clear, which is usually the one that explains
+the later ones, and lets software clear the log without resetting the core. For example, when lines X and then Y
+are read with uncorrectable words after a core reset, the base revision and revision ECO show Y, and revision C
+shows X. Software then writes 1 to VALID in revision C, and the next such line, Z, is logged. In the other two
+revisions VALID stays set until the next core reset. *Interface of the LLC slice* gives the rule at the registers,
+including a clearing write and a new line in one cycle (*Error log*).
+
 The counter update stays within one cycle in revision ECO, so back-to-back lookups of one set still issue on
 successive cycles. Change b needs nine states for each bank (no loss, one to eight losses), one more than the
 3-bit count planned for it holds. The eighth loss is therefore taken as the cycle in which the fill acts: the count
@@ -313,3 +331,10 @@ bank, where one shared count would do while one fill waits, keeps the rule corre
 fills of several banks wait together. The request select, the round robin and the grant stay as in the base
 revision, so the top's path from the tag partition's operation port to the command register (98.7 ps of slack in
 the base top at ``func`` SS) keeps its depth, and the hold adds a parallel path into the timers.
+
+Change c needs no new flop and no new pin. The log's 42 address flops and VALID exist in every revision, and the
+register block already receives each write's address, data and byte strobes on ``clk``. Only the next state of these
+43 flops changes: the address loads only while VALID is clear or being cleared, and VALID gets a clear term
+decoded from the register write. The new logic is a 10-bit address compare and a few gates, so it fits the spare
+cells that a metal-only change can use (two-input NAND and NOR, inverters, AOI21 and OAI21, XOR2, buffers and tie
+cells). *ECO revision* gives the RTL change and the cone that synthesis makes of it.
