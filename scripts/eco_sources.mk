@@ -8,27 +8,48 @@ ECO_BASE_FILES = $(sort $(filter-out %/models,$(wildcard rtl/* tb/* tb/models/*)
 $(ECO_SOURCES).stamp: $(ECO_BASE_FILES) $(ECO_PATCHES) FORCE
 	@flow/scripts/stamp.sh $@ 'eco sources' $(ECO_BASE_FILES) $(ECO_PATCHES)
 
-# Copy rtl/ and tb/ and apply the patches
+# Copy rtl/ and tb/ and apply patches
 # The copy is made beside the old one and moved in place only once every patch applies without fuzz, so a failed
 # patch leaves no half-patched sources behind.
-$(ECO_SOURCES)/patched: $(ECO_SOURCES).stamp
-	@echo "eco-sources: copying rtl/ and tb/ to $(ECO_SOURCES)"
-	@rm -rf $(ECO_SOURCES).new
-	@mkdir -p $(ECO_SOURCES).new
-	@cp -a rtl tb $(ECO_SOURCES).new/
-	@for patch in $(ECO_PATCHES); do \
-	  echo "eco-sources: applying $$patch"; \
-	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCES).new \
-	    < $$patch > $(ECO_SOURCES).new/$$(basename $$patch).log 2>&1 || \
-	    { cat $(ECO_SOURCES).new/$$(basename $$patch).log; \
-	      echo "eco-sources: $$patch does not apply to rtl/ and tb/"; exit 1; }; \
+# $(1) folder of the copy, $(2) step name, $(3) patches in order
+define patched_sources
+	@echo "$(2): copying rtl/ and tb/ to $(1)"
+	@rm -rf $(1).new
+	@mkdir -p $(1).new
+	@cp -a rtl tb $(1).new/
+	@for patch in $(3); do \
+	  echo "$(2): applying $$patch"; \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(1).new \
+	    < $$patch > $(1).new/$$(basename $$patch).log 2>&1 || \
+	    { cat $(1).new/$$(basename $$patch).log; \
+	      echo "$(2): $$patch does not apply to rtl/ and tb/"; exit 1; }; \
 	done
-	@rm -f $(ECO_SOURCES).new/*.patch.log
-	@rm -rf $(ECO_SOURCES)
-	@mv $(ECO_SOURCES).new $(ECO_SOURCES)
-	@touch $@
+	@rm -f $(1).new/*.patch.log
+	@rm -rf $(1)
+	@mv $(1).new $(1)
+	@touch $(1)/patched
+endef
+
+$(ECO_SOURCES)/patched: $(ECO_SOURCES).stamp
+	$(call patched_sources,$(ECO_SOURCES),eco-sources,$(ECO_PATCHES))
 
 eco-sources: $(ECO_SOURCES)/patched
+
+# Patched sources of revision C
+# Revision C is revision ECO with change c, so its copy takes the ECO patches first. The bench patch of revision C
+# joins them once it exists, and until then the copy holds the bench of revision ECO.
+METAL_SOURCES ?= $(BUILD)/metal
+METAL_BENCH_PATCH := eco/bench_metal.patch
+METAL_PATCHES = $(ECO_PATCHES) eco/metal.patch $(wildcard $(METAL_BENCH_PATCH))
+
+$(METAL_SOURCES).stamp: $(ECO_BASE_FILES) $(METAL_PATCHES) FORCE
+	@flow/scripts/stamp.sh $@ 'metal sources' $(ECO_BASE_FILES) $(METAL_PATCHES)
+
+$(METAL_SOURCES)/patched: $(METAL_SOURCES).stamp
+	$(if $(wildcard $(METAL_BENCH_PATCH)),,@echo "metal-sources: no $(METAL_BENCH_PATCH) yet, the bench stays that of revision ECO")
+	$(call patched_sources,$(METAL_SOURCES),metal-sources,$(METAL_PATCHES))
+
+metal-sources: $(METAL_SOURCES)/patched
 
 # Cross runs of the revisions
 # The ECO bench runs on the base and the ECO RTL, built for either revision: the slice bench's ordering run through
@@ -138,4 +159,4 @@ eco-cross:
 	echo "eco-cross: failed:$${failed:- none}"; \
 	test -z "$$failed"
 
-.PHONY: eco-sources eco-cross eco-assertions $(addprefix eco-cross-,$(ECO_PAIRS))
+.PHONY: eco-sources metal-sources eco-cross eco-assertions $(addprefix eco-cross-,$(ECO_PAIRS))
