@@ -252,12 +252,63 @@ word address, the strobes and the data already reach ``llc_registers`` for the o
 through the existing read multiplexer, so no signal leaves the register block that did not before, and no port of
 the block or of the slice changes.
 
-The address flops keep their load multiplexers, whose select is one net shared by all 42 bits, so the change reaches
-them only at the root of that select. The new logic is the 14-input AND of the clear term (``write_ready`` and the
-divider's ``gate_enable``, ten address bits, strobe 3 and data bit 31), one gate for ``error_keep``, and the new
-select and VALID input, each an AOI21 of ``event_ue``, ``error_keep`` and the core reset. Mapped onto the two-input
-spare cells (NAND2, NOR2, inverters, AOI21, OAI21), the AND takes up to 13 gates, fewer where the routed top already
-holds part of it, such as ``write_now``. The whole cone is therefore expected to need about 15 spare cells.
+The synthesized top of revision C (run metal-1, ``make llc_slice-metal-synth``) differs from the ECO top's
+synthesized netlist in the next state of exactly these 43 flops, which ``make llc_slice-metal-cones`` lists. Its new
+logic is 15 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cells in the synthesized top of revision C
+   * - clearing write: ``write_now``, ten address bits, strobe 3 and data bit 31
+     - AND5, AND4, two AND3, AND2, NOR2 and five inverters
+   * - VALID in true polarity
+     - one inverter
+   * - load select of the 42 address flops, and VALID's next state
+     - two AO32 and one inverter
+
+They take the place of an AND2, an inverter and an AOI21 of the ECO top. The address flops keep their load
+multiplexers, and only the select changes. In the routed top of revision ECO, 40 of the 42 multiplexers read the
+select's root gate (an AND2 of ``event_ue`` and the core reset) through buffers, and two read ``event_ue`` directly.
+The metal stage therefore drives the new select into that root and also rewires those two pins. Mapped onto
+two-input spare cells (NAND2, NOR2, inverters, AOI21, OAI21), the clear term of 14 inputs takes up to 13 gates, fewer
+where the routed top already holds part of it, such as ``write_now``. With ``error_keep``, the select and VALID's
+input, the cone is expected to need about 15 spare cells. Note that the routed top of revision ECO of run clean-4
+holds no logic cell without a load, so the spare cells must be placed in the ECO top before the metal stage can use
+them.
+
+``flow/eco/cones.py``, which the ECO stages use, finds the same 43 registers, but its patch does not measure this
+cone. For a change without new registers it makes no cut search and follows each changed endpoint back on its own. On
+the routed top of revision ECO it also finds that the 16 registers of change b (``fill_lost`` and bit 0 of each
+timer) differ from the ECO top's synthesized netlist in a few of 4,096 random register states, and patches them as
+well. Its patch copies 1,385 gates there (run metal-1), and 103 against the synthesized netlist of revision ECO (run
+metal-2).
+
+Sources and sign-off of revision C
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make metal-sources`` applies the ECO patches and ``eco/metal.patch`` to a copy of ``rtl/`` and ``tb/`` in
+``build/metal``. The bench patch of revision C, ``eco/bench_metal.patch``, is applied after them once it exists. Until
+then the copy holds the bench of revision ECO, which fails on revision C only where the error log differs: in run
+metal-3 the ``ecc`` run reported 25 errors, every one a read of ERR_ADDR_LO or ERR_ADDR_HI that showed the first
+logged line where revision ECO expects the last, and the other eleven runs passed. ``designs/llc_slice_metal.json``
+reads the RTL and bench from ``build/metal`` and gives the bench the defines ``LLC_REVISION_ECO`` and
+``LLC_REVISION_C``.
+
+``signoff/llc_slice_metal.toml`` has the ECO top's limits, modes, port budgets, partitions, crossings and
+allowances, with the synthesized netlist and layout in ``build/llc_slice_metal``. Its frozen table starts from the
+routed top of revision ECO:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/llc_slice_eco/final.def"
+   keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+   layers = []
+
+with a goal of 0 on each of ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved``. The layers
+that the metal stage may rewire, and its goal on ``nets_rerouted``, are set with that stage.
 
 Reference model and testbench
 -----------------------------

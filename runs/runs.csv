@@ -208,3 +208,6 @@ latency-1,llc_slice,probe,make THREADS=1 latency-probe in clean-4's build folder
 drc-6,llc_slice_eco,signoff drc,clean-4's ECO top with --only drc --seed 2 (passed; no judged marker),not run,not run,not run,0,0,5457.7,122276.0,75.5,clean_signoff.rst
 drc-7,llc_slice_eco,signoff drc,clean-4's ECO top with --only drc --seed 3 (passed; no judged marker),not run,not run,not run,0,0,5457.7,122276.0,75.5,clean_signoff.rst
 ci-3,all,ci,.ci/run on a fresh clone of 8a2ce20 with an empty HOME (23 passed; 1150 s of steps),not run,not run,not run,not run,not run,not run,not run,not run,clean_signoff.rst
+metal-1,llc_slice_metal,synth and cones,eco/metal.patch (11a4e5c) on c2675d6 with clean-4's views: 20571 cells; 43 changed registers; cones.py patch of 1385 gates against clean-4's ECO top,not run,not run,not run,not run,not run,not run,not run,not run,metal_rtl.rst
+metal-2,llc_slice_metal,cones,metal-1 netlist against the ECO top's synthesized netlist alone: 43 changed registers; patch of 103 gates,not run,not run,not run,not run,not run,not run,not run,not run,metal_rtl.rst
+metal-3,llc_slice_metal,signoff lock design bench size,metal-1 sources with the bench of revision ECO (bench fails ecc on the error log alone),not run,not run,not run,not run,not run,not run,not run,not run,metal_rtl.rst
