@@ -277,8 +277,8 @@ layout of one level (see *ECO revision*). Each of these changes stays within 200
 cells in its level, on the frozen floorplan, pins, macros, power grid and clock tree, and its new flops join existing
 clock leaves and scan chains. Placement around the counter array and the scheduler keeps room for both. Revision C
 adds change c to revision ECO. It is made in the top alone, as a metal-only ECO on the routed top of revision ECO:
-no cell is added, removed, resized or moved, and the change is wired from spare cells already in that layout. The
-bank partition is the same in all three revisions, and the tag partition is the same in revisions ECO and C.
+no cell is added, removed, resized or moved, so the change must be wired from spare cells placed in that layout.
+The bank partition is the same in all three revisions, and the tag partition is the same in revisions ECO and C.
 
 .. list-table::
    :header-rows: 1
