@@ -212,3 +212,118 @@ scheduler, the tag pipeline and the fill sequencing, with a scheduler-only simul
      - low
      - The floorplan and scan target check compares the origin and orientation of every macro with the base layout when it runs on an ECO layout.
      - That check on both ECO layouts.
+
+Spare cells and revision C
+--------------------------
+
+The spare cells of every level (*Floorplan*, "Spare cells") and change c of revision C (*LLC slice specification*,
+"Revisions"; *Interface of the LLC slice*, "Error log"; *ECO revision*, "Change c: first error log") were reviewed in
+the same way. They were read against the RTL of the register block, the AXI4-Lite slave, the return path, the resets
+and the divider, against the placed and routed layouts of the three levels with spares, and against static timing of
+the top routed from commit 53c8218 with spares (mode ``func``, SS). A row of severity "none" is a case that was
+worked through without finding a fault, and its third column gives the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 8 30 24
+
+   * - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covering test or run
+   * - ``flow/scripts/spare_ties.tcl`` gives each tie cell and its net one name (``tie_spare_command_0``), so the written netlist declares a wire and a cell of that name. Sign-off's netlist reader stops there: ``signoff run signoff/llc_bank.toml --only structure,equiv`` on the bank's routed layout with spares ended in ERROR on both, since the reader cannot add the cell ``tie_spare_command_0`` "because a signal with the same name was already created", so every check that reads a final netlist fails at every level. Verilator, in which sign-off runs the bench on the final netlist, rejects the same construct ("Instance has the same name as variable"), and the project's simulator only warns. With the 42 tie nets renamed in a copy of the DEF, both sign-off checks passed (6 of 6 items each).
+     - high
+     - Name the tie nets apart from their cells (``tie_spare_CLUSTER_N_net``). The final-layout check fails where a net and an instance share a name, and ``tests/cases/floorplan_bad`` gets such a pair.
+     - ``make floorplan-check-fails``. ``signoff run ... --only structure,equiv,gatesim`` on each level's routed layout with spares.
+   * - The top's sweep of unloaded buffers before tie repair ran after the spares were added and before they were kept from repair, so it removed all 52 spare buffers (place log: 64 buffers removed, 12 expected; the routed top held no BUFx2 or BUFx4 spare).
+     - medium
+     - The sweep skips ``spare_*`` (the place log now reads 12 buffers removed).
+     - Floorplan and scan check of the routed top: 442 of 442 spares, every cluster and spare item passing.
+   * - The item ``spares_used`` only looks for each listed spare by name, and a listed spare skips the input and output items. On ``tests/cases/floorplan_bad`` with ``CHECK_SPARES_USED=spare_axi_1``, a spare whose output drives nothing and whose input B floats, ``spares_used`` and ``spare_inputs`` both pass (``spare_inputs`` fails without the listing).
+     - medium
+     - A listed spare must drive a load off the scan chains, and none of its inputs may float or stay on a spare tie. The bad case gets a listed spare that is left unused.
+     - ``make floorplan-check-fails``, with ``spares_used`` and ``spare_inputs`` among the expected failures.
+   * - The ``axi`` cluster serves flops on ``clk_axi``, but ``flow/scripts/spares.tcl`` joins every spare flop to the ``clk`` port. A metal change of the AXI4-Lite slave that needs a flop would get one that samples twice in each ``clk_axi`` cycle, and moving it to the ``clk_axi`` tree is an edit of the frozen tree.
+     - low
+     - Join the ``axi`` cluster's spare flops to the divider's gated clock, or give its two flops a group to the ``registers`` cluster.
+     - Floorplan and scan check: every spare flop is on the clock of the registers that its cluster serves.
+   * - The floorplan's table of clusters does not match the flow. The top has ``registers`` (8 groups, in the hub at about x = 196 um), ``axi`` (4), ``scheduler`` (8) and ``hub`` (6) in ``flow/llc_slice/config.mk``, against ``axi`` (10, holding the registers "at the east end"), ``scheduler`` (8) and ``hub`` (8) in the table. The text gives 20 spare flops in each bank, and the bank's mix gives 12.
+     - low
+     - Take the table and the counts from the settings.
+     - None beyond the floorplan check, which reads the settings.
+   * - The spares enter the base revision by changing its placement and clock-tree scripts and every level's settings after netlist freeze. The base's placement, scan chains and clock tree then differ from release 1.1 (new clock sinks: 12 in each bank, 56 in the tag partition and 52 in the top), and changes a and b are rebuilt on a new base. The requirements freeze the clock tree and keep the frozen design's scripts unchanged, and no document says that the base is frozen again.
+     - medium
+     - State in the specification that revision C needs the base frozen again with spares, and sign off the base and revision ECO whole on it before the metal stage.
+     - A clean ``make signoff`` with SIGNOFF PASS on every configuration, and changes a and b within their cell limits on the new base.
+   * - Core reset alone. ``rst_n`` clears the core synchronizer at once, so ``core_rst_n`` falls at any point of a ``clk_axi`` cycle. In the routed top it reaches ``write_ready``'s D about 717 ps after the synchronizer and ``busy``'s D about 868 ps after it (late arrivals at SS). When it falls within the 150 ps between the two, before the edge that would take a waiting write, it leaves ``write_ready`` low and ``busy`` set (``llc_axi_slave.sv``, ready and busy updates). No response follows, ``busy`` never clears, and the slave takes no access after the core reset until ``rst_axi_n``. Reads hang in the same way through ``axi_arready``.
+     - medium
+     - Register ``core_rst_n`` once on ``clk_axi``, without an asynchronous clear, and take ready and ``busy`` from that copy, so the slave closes one ``clk_axi`` edge later than *Clocks and resets* now states.
+     - An assertion in the slave that ``busy`` implies a ready, a response or an accepted access. A formal run of the slave in which each of the three flops may see the core reset one ``clk_axi`` edge later than the others, seen to fail on the present RTL.
+   * - Setup of change c at SS. The load select of the 42 address flops, now driven by ``event_ue`` and the core reset beside them, moves onto the clear term, launched on ``clk_axi`` at the east end and along the north band and timed to the next ``clk`` edge. In the routed top with spares, ``write_now`` and the decoded upper address bits reach the register block at 1,000 to 1,140 ps, and the select root (an AND2 at 176.9, 60.5 um) must switch by about 1,200 ps, because the root and its tree take 382 ps to the D pins (required 1,584 ps). The last AND level, ``error_keep`` and the select need three gates of x1 regular-Vt spares, for an estimated slack of about -20 ps at best and about -100 ps with the late terms not last.
+     - medium
+     - Feed the latest terms into the last gate and keep the root AND2, and time the patched top before routing. Where it still fails, a two-cycle setup from the slave's access registers to the register block, with its reason (every register write is gated by ``write_now``, which is low in the first ``clk`` cycle of each ``clk_axi`` cycle) and a bench assertion that ``div_phase`` alternates.
+     - The revision C top's setup slack in sign-off (mode ``func``, SS).
+   * - *Error log* keeps a line counted on the clearing write's edge because software "cannot have seen" it. A line counted one ``clk`` edge earlier, while VALID is clear, is logged and then cleared by the same write, as the section itself states, and so is any line logged between software's read of VALID = 0 and its clear. The stated reason does not hold for those lines.
+     - low
+     - State that software clears VALID after reading it as 1, and that a clear while VALID is clear can drop a line logged after that read, which UE_COUNT shows.
+     - Bench case of revision C: a line on the middle edge of a clearing write, with VALID clear and with VALID set.
+   * - No bench checks revision C. The bench of revision ECO fails on it in the ``ecc`` run alone, on every read of the error log after the first uncorrectable line (run metal-3).
+     - high
+     - A bench patch of revision C with the first-line log in the model and cases for a clear with strobe 3 and bit 31, with bit 31 at 0, without strobe 3, to ERR_ADDR_LO and with ENABLE clear, a line on the clear's edge and on the edge before it, a core reset in each ``clk`` cycle of the write's ``clk_axi`` cycle, ``rst_axi_n`` with ready high and on the edge before, and an access in the first cycle after each reset.
+     - Every run of the bench on revision C, each new check seen to fail on the RTL of revision ECO.
+   * - Spares removed or resized by repair in the partitions.
+     - none
+     - Both routed partitions hold every spare with its planned master (bank 192, tag partition 476), and the final-layout check passes on the bank's placed and routed layouts.
+     - Floorplan and scan check of each routed level.
+   * - Spares on the SLVT share.
+     - none
+     - Every spare is regular-Vt, so spares lower the share (26.3% on the bank's routed layout, limit 35%).
+     - Floorplan and scan check (``slvt_share``).
+   * - Floating spare inputs, and ties shared by too many pins.
+     - none
+     - ``spare_inputs`` passes on the bank's layouts and the routed top and fails on the bad case. A tie drives eight pins inside one cluster, and the bank's routed layout reports no slew, capacitance or fanout violation in either mode at either corner.
+     - Floorplan and scan check. The electrical reports of each routed level.
+   * - Scan chains with spare flops: chain length, the tied D, shift and capture, the clock tree, equivalence.
+     - none
+     - Chains hold 439 to 440 flops in the bank and 783 to 784 in the top. A spare flop captures a known 0, is a sink of ``clk`` before the tree is built and is stitched by the leaf walk like any flop. The equivalence proof of the bank's placed netlist with spare flops passed (``make equiv-llc_bank``), and so did sign-off's ``equiv`` once the tie nets were renamed.
+     - ``make scan-shift-LEVEL`` and ``make equiv-LEVEL`` on each level with spares.
+   * - A later metal change that uses a spare flop.
+     - none
+     - The flop is already on a leaf and a chain, so only D and QN are rewired. Sign-off's equivalence pairs renamed registers.
+     - The change's own sign-off (``equiv``, ``frozen`` and scan shift).
+   * - Change c needs a cell type that the ``registers`` cluster lacks, or the cluster is too far from the error log.
+     - none
+     - The cone (15 cells in the synthesized top of run metal-1) maps to at most 13 two-input NAND and NOR gates, two AOI21 and two inverters. The cluster holds 16 NAND2, 16 NOR2, 16 INVx2, 8 AOI21, 8 OAI21 and 16 buffers, at x = 189 to 203 um and y = 54 to 67 um, within 18 um of every error-log flop (x = 172 to 204 um) and 13 um of the select root.
+     - The metal stage's report of the spares used.
+   * - A clearing write and an uncorrectable line on one ``clk`` edge.
+     - none
+     - ``error_keep`` is low on that edge, so the line is loaded and VALID stays set, as *Error log* states.
+     - Bench of revision C (cases listed above).
+   * - Two lines reach the log in one cycle.
+     - none
+     - ``event_ue`` is one registered bit a cycle, taken from the single return slot.
+     - None needed.
+   * - The clear acts twice, in the wrong ``clk`` cycle, or not at all.
+     - none
+     - ``write_ready`` changes only on ``clk_axi`` edges and ``gate_enable`` is high only in the ``clk`` cycle that ends on one, so ``write_now`` is high in exactly one ``clk`` cycle for each write, even where ``div_phase`` misses a toggle.
+     - Equivalence of the revision C top with its RTL.
+   * - A clearing write is half done.
+     - none
+     - The clear acts on one ``clk`` edge, on the address select and VALID together.
+     - None needed.
+   * - A core reset alone during a clearing write, at the registers.
+     - none
+     - The registers' synchronous reset takes priority over the clear, so the write has no effect or is undone, and the slave still answers OKAY, as *Clocks and resets* states. The slave's own hazard is listed above.
+     - Bench of revision C (cases listed above).
+   * - ``rst_axi_n`` alone during a clearing write.
+     - none
+     - ``write_ready`` is reset on the next ``clk_axi`` edge, so a write whose ready is already high acts once at the end of that cycle without a response, and one whose ready would rise on that edge is dropped. The log does not see ``rst_axi_n``.
+     - Bench of revision C (cases listed above).
+   * - A read of ERR_ADDR_HI in the same access window as the clearing write.
+     - none
+     - The slave takes one access at a time (``busy``), so a read never shares a window with a write. It returns the log as it stands after the middle ``clk`` edge of its own window.
+     - None needed.
+   * - The specification against the RTL of change c.
+     - none
+     - The next-state table of *Error log*, the clearing-write conditions and the reset rules match ``eco/metal.patch``.
+     - Bench of revision C (cases listed above).
