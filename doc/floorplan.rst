@@ -218,8 +218,12 @@ Spare cells
 -----------
 
 Every level carries spare cells in its base revision, so that a fix found after the base layers are made can be
-done in metal alone. They sit in clusters beside the logic where late changes fall, about 1.5% of each level's
-cells:
+done in metal alone. They were added after netlist freeze, with the RTL unchanged, so the base layouts of every
+level were built and signed off again with them (release 1.2), and the ECO revision was made again on those
+layouts. They sit in clusters beside the logic where late changes fall, about 1.5% of each level's cells. The
+registers block is placed in the hub, next to the event sources that it counts, and the AXI4-Lite slave's data
+flops along the north band, so the top's AXI4-Lite registers and slave get two clusters, one in the hub and one at
+the east end by the AXI pins:
 
 .. list-table::
    :header-rows: 1
@@ -249,16 +253,21 @@ cells:
      - 9
      - ``u_pst.*``, the prefetch stream table
    * - ``llc_slice``
+     - ``registers``
+     - 8
+     - ``u_registers.*``, the registers block, which sits in the hub beside bank 0
+   * - ``llc_slice``
      - ``axi``
-     - 10
-     - ``u_registers.*`` and ``u_axi.*``, the AXI4-Lite slave and the registers at the east end
+     - 4
+     - the AXI4-Lite slave's handshake flops (``u_axi.*_seen``, ``busy``, ``prefer_read``, ``write_ready``,
+       ``axi_bvalid``, ``axi_arready``) at the east end
    * - ``llc_slice``
      - ``scheduler``
      - 8
      - ``u_scheduler.*``
    * - ``llc_slice``
      - ``hub``
-     - 8
+     - 6
      - ``u_request.*``, ``u_miss.*`` and ``u_return.*``, the hub's port registers and return path
 
 A group is the smallest set from which a small change can be built. Its mix follows what the levels' netlists are
@@ -274,20 +283,22 @@ and ``SPARE_MIX`` in ``flow/LEVEL/config.mk``. The script finds each cluster's r
 out in rows around their median position, and locks them while incremental placement runs, so legalization only
 moves them to the nearest free sites. ``flow/scripts/spare_ties.tcl`` then ties every data input low, eight
 inputs to a TIELOx1, and marks the gates, the ties and the tie nets dont_touch, so that no repair step removes,
-resizes or buffers them. Outputs stay open. The spares are named ``spare_CLUSTER_N`` and their ties
-``tie_spare_CLUSTER_N``.
+resizes or buffers them. Outputs stay open. The spares are named ``spare_CLUSTER_N``, their ties
+``tie_spare_CLUSTER_N`` and the tie nets ``tie_spare_CLUSTER_N_low``.
 
-Spare flops are clock sinks and scan flops from the start. Their clock pin is on the level's ``clk`` net before
-the tree is built, so the tree drives them like any other register, and the scan stitch takes them into the
-chains by location. A change that uses one then needs no edit of the clock tree or the chains, only its data pin
-and output, and the tree of a metal change stays frozen. The cost is small: 20 flops in each bank, 56 in the tag
-partition and 52 in the top add under 1% of each level's clock sink load, and a chain grows by at most a few flops
+Spare flops are clock sinks and scan flops from the start. Their clock pin is on the net that clocks most of
+their cluster's registers before the tree is built (``clk_axi`` for the slave's cluster, ``clk`` or its gated
+branch for the others), so the tree drives them like the registers that they serve, and the scan stitch takes them
+into the chains by location. A change that uses one then needs no edit of the clock tree or the chains, only its
+data pin and output, and the tree of a metal change stays frozen. The cost is small: 12 flops in each bank, 56 in
+the tag partition and 52 in the top add under 1% of each level's clock sinks, and a chain grows by a few flops
 (every chain stays under 1,000). The flops are kept free until the tree is built, because the tree builder stops
 on a flop that repair may not touch, and dont_touch from then on.
 
 The final-layout check (``make final-check``) counts each cluster's spares by master against its groups and mix,
 and fails when a data input is not on a tie cell or an output reaches anything but the scan chains. A layout made
-by a metal change names the spares that it uses, and those must be used.
+by a metal change names the spares that it uses, and each of those must drive a load and have no open input. The
+check also fails on an instance that has a net's name, which a Verilog netlist cannot hold.
 
 Checks
 ------
@@ -306,8 +317,9 @@ Checks
   partition's view,
 * every chain traced from ``scan_in[k]`` to ``scan_out[k]`` through repeaters and partitions, under 1,000 flops, and
   every flop but the synchronizers on a chain,
-* each cluster's spare cells by master, every spare data input tied, and no spare output used.
+* each cluster's spare cells by master, every spare data input tied, and no spare output used but those of a
+  metal change, and no instance named as a net.
 
 You run it with ``make floorplan-check-LEVEL``. Each item prints PASS or FAIL, or OPEN where signoff/pending lists
-it. ``make floorplan-check-fails`` runs it on ``tests/cases/floorplan_bad``, a floorplan whose faults fail fifteen
+it. ``make floorplan-check-fails`` runs it on ``tests/cases/floorplan_bad``, a floorplan whose faults fail seventeen
 items, and fails unless every one of them is reported.

@@ -510,12 +510,13 @@ the second one ends on the write's edge. At each ``clk`` edge, revision C update
      - 0 or 1
      - the new line, VALID 1
 
-A line counted on the edge of a clearing write is logged, and VALID stays set. Software writes the clear after it has
-read the log, so it cannot have seen that line, and clearing it as well would lose an error that no later read could
-show. A line counted one ``clk`` edge earlier, on the edge in the middle of the write's ``clk_axi`` cycle, comes
-before the clear. If VALID was set, that line is counted only. If VALID was clear, the line is logged and the write
-clears VALID on the next edge, and the address fields still show the line. UE_COUNT read before the log and again
-after the clearing write's response tells how many lines were counted in between, logged or not.
+You clear VALID after reading it as 1 and reading the address. A line counted on the edge of the clearing write is
+logged, and VALID stays set, because that line cannot have been in what you read. A line counted one ``clk`` edge
+earlier, on the edge in the middle of the write's ``clk_axi`` cycle, comes before the clear. If VALID was set, that
+line is counted only. If VALID was clear, the line is logged and the write clears VALID on the next edge, and the
+address fields still show the line. A clear written while VALID is clear can therefore drop a line logged after your
+read, so write the clear only after reading VALID as 1. UE_COUNT read before the log and again after the clearing
+write's response tells how many lines were counted in between, logged or not.
 
 A core reset clears the address fields and VALID in every revision, whether a clearing write is under way or not. A
 write whose register access falls while the core is in reset has no effect, and one that acted just before is undone

@@ -789,7 +789,8 @@ verdict flops_on_chains [expr {![llength $unscanned]}] "[llength $unscanned] flo
 # Spare cells
 # The flow's settings give each cluster's groups and the mix of a group. Every spare must be there with its master,
 # every data input tied, and no output may reach anything but the scan chains. A layout made by a metal change
-# names the spares that it uses in CHECK_SPARES_USED: those are counted, and must be used.
+# names the spares that it uses in CHECK_SPARES_USED: those are counted, and each must drive a load with no input
+# left open.
 set spare_text ""
 if {[dict exists $settings ${level}_spares]} {
   set spare_text [dict get $settings ${level}_spares]
@@ -860,7 +861,18 @@ foreach inst [$block getInsts] {
   dict incr spare_found "$cluster [$master getName]"
   set listed [expr {[$inst getName] in $spares_used}]
   if {$listed} {
-    set unused_listed [lsearch -all -inline -not -exact $unused_listed [$inst getName]]
+    set loaded 0
+    set floating 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+        set floating 1
+      } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [functional_loads [$iterm getNet]]]} {
+        set loaded 1
+      }
+    }
+    if {$loaded && !$floating} {
+      set unused_listed [lsearch -all -inline -not -exact $unused_listed [$inst getName]]
+    }
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -915,7 +927,22 @@ verdict spare_inputs [expr {$spare_total && ![llength $untied]}] \
 verdict spare_outputs [expr {$spare_total && ![llength $used]}] \
   "[llength $used] spare outputs with a load off the scan chains [lrange $used 0 4]"
 verdict spares_used [expr {![llength $unused_listed]}] \
-  "[llength $spares_used] spares used by a metal change, [llength $unused_listed] of them missing [lrange $unused_listed 0 4]"
+  "[llength $spares_used] spares used by a metal change, [llength $unused_listed] of them missing, unloaded or with an open input [lrange $unused_listed 0 4]"
+
+# Names shared by an instance and a net
+# A Verilog netlist cannot declare a wire and an instance of one name, so a netlist written from such a layout is
+# unreadable downstream.
+set net_names [dict create]
+foreach net [$block getNets] {
+  dict set net_names [$net getName] 1
+}
+set shared {}
+foreach inst [$block getInsts] {
+  if {[dict exists $net_names [$inst getName]]} {
+    lappend shared [$inst getName]
+  }
+}
+verdict names_distinct [expr {![llength $shared]}] "[llength $shared] instances named as a net [lrange $shared 0 4]"
 puts "check_floorplan: $spare_total spare cells, [llength $spares_used] of them used"
 
 # Report

@@ -56,7 +56,7 @@ floorplan-check-fails:
 	@mkdir -p $(BUILD)/tests
 	@scripts/expect_failures.sh $(bad_case)/expected_failures.txt $(BUILD)/tests/floorplan_bad.log \
 	  env CHECK_LEVEL=llc_slice CHECK_DB=$(bad_case)/llc_slice.def CHECK_FLOW=$(bad_case) \
-	  CHECK_SETTINGS=$(bad_case)/config.mk CHECK_PENDING=/dev/null \
+	  CHECK_SETTINGS=$(bad_case)/config.mk CHECK_PENDING=/dev/null CHECK_SPARES_USED=spare_axi_2 \
 	  CHECK_LEFS="$(TECH_LEF) $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(bad_case)/partitions.lef" \
 	  $(PNR) scripts/check_floorplan.tcl
 

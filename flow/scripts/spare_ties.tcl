@@ -35,7 +35,7 @@ set ties 0
 dict for {cluster iterms} $clusters {
   for {set first 0} {$first < [llength $iterms]} {incr first $tie_loads} {
     set name tie_spare_${cluster}_[expr {$first / $tie_loads}]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_low]
     set tie [odb::dbInst_create $block $tie_master $name]
     [$tie findITerm L] connect $net
     set x 0

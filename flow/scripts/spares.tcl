@@ -9,11 +9,14 @@ set flavour $::env(SPARE_FLAVOUR)
 set spare_pitch_x 1.512
 set spare_pitch_y 1.08
 
-# Centre of the registers that match a list of patterns, in dbu
-# The median is taken on each axis, so that a few registers far from the rest do not pull the cluster away.
+# Centre and clock of the registers that match a list of patterns, in dbu
+# The median is taken on each axis, so that a few registers far from the rest do not pull the cluster away. The
+# clock is the net on most of their clock pins, so a spare flop joins the domain and the gating of the logic that
+# it serves.
 proc spare_centre {block patterns} {
   set xs {}
   set ys {}
+  set clocks [dict create]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isSequential]} {
       continue
@@ -24,6 +27,10 @@ proc spare_centre {block patterns} {
         set box [$inst getBBox]
         lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
         lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+          dict incr clocks [[$clock getNet] getName]
+        }
         break
       }
     }
@@ -31,8 +38,13 @@ proc spare_centre {block patterns} {
   if {[llength $xs] == 0} {
     error "spares: no register matches $patterns"
   }
+  if {[dict size $clocks] == 0} {
+    error "spares: no register of $patterns has a clock"
+  }
   set middle [expr {[llength $xs] / 2}]
-  list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle] [llength $xs]
+  set clock [lindex [lsort -stride 2 -index 1 -integer -decreasing $clocks] 0]
+  list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle] [llength $xs] \
+    [$block findNet $clock]
 }
 
 # Net of a port
@@ -56,16 +68,15 @@ foreach entry $::env(SPARE_MIX) {
 }
 
 # Create the spares of each cluster beside its registers
-# Spare flops are clock sinks of the main clock and carry the scan enable, so the tree and the chains take them in
-# like any other flop. The cells are locked until incremental placement is over, and only then legalized. The
+# Spare flops are clock sinks of their registers' clock and carry the scan enable, so the tree and the chains take
+# them in like any other flop. The cells are locked until incremental placement is over, and only then legalized. The
 # other spares are kept from repair once their inputs are tied.
-set clock_net [spare_port_net $block clk]
 set scan_enable [spare_port_net $block scan_en]
 set core [$block getCoreArea]
 set total 0
 foreach cluster $::env(SPARE_CLUSTERS) {
   lassign [split $cluster :] name groups patterns
-  lassign [spare_centre $block [split $patterns +]] centre_x centre_y registers
+  lassign [spare_centre $block [split $patterns +]] centre_x centre_y registers clock_net
 
   # Lay the cluster out in rows around its centre
   set cells {}
@@ -94,8 +105,9 @@ foreach cluster $::env(SPARE_CLUSTERS) {
     }
     incr index
   }
-  puts [format "spares: %s, %d cells in %d groups at (%.1f, %.1f) um, the median of %d registers" $name $index \
-    $groups [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y] $registers]
+  puts [format "spares: %s, %d cells in %d groups at (%.1f, %.1f) um, the median of %d registers, clock %s" \
+    $name $index $groups [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y] $registers \
+    [$clock_net getName]]
   incr total $index
 }
 puts "spares: $total cells"

@@ -8,7 +8,7 @@ ROW ROW_HUB_1 asap7sc7p5t 0 270 FS DO 2900 BY 1 STEP 54 0 ;
 ROW ROW_HUB_2 asap7sc7p5t 0 540 N DO 2900 BY 1 STEP 54 0 ;
 ROW ROW_CHANNEL_1 asap7sc7p5t 317808 20250 N DO 200 BY 1 STEP 54 0 ;
 ROW ROW_BAND_1 asap7sc7p5t 0 142560 N DO 15000 BY 1 STEP 54 0 ;
-COMPONENTS 13 ;
+COMPONENTS 15 ;
   - u_tag llc_tag + FIXED ( 0 69120 ) N ;
   - u_bank0 llc_bank + FIXED ( 169344 0 ) N ;
   - u_bank1 llc_bank + FIXED ( 330048 0 ) N ;
@@ -18,8 +18,10 @@ COMPONENTS 13 ;
   - u_fast_0 INVx1_ASAP7_75t_SL + PLACED ( 2160 540 ) N ;
   - u_fast_1 INVx1_ASAP7_75t_SL + PLACED ( 2376 540 ) N ;
   - u_fast_2 INVx1_ASAP7_75t_SL + PLACED ( 2592 540 ) N ;
+  - u_fast_3 INVx1_ASAP7_75t_SL + PLACED ( 2808 540 ) N ;
   - spare_axi_0 NAND2x1_ASAP7_75t_R + PLACED ( 4320 540 ) N ;
   - spare_axi_1 NAND2x1_ASAP7_75t_R + PLACED ( 5400 540 ) N ;
+  - spare_axi_2 NAND2x1_ASAP7_75t_R + PLACED ( 8640 540 ) N ;
   - tie_spare_axi_0 TIELOx1_ASAP7_75t_R + PLACED ( 6480 540 ) N ;
   - u_load NAND2x1_ASAP7_75t_R + PLACED ( 7560 540 ) N ;
 END COMPONENTS
@@ -53,7 +55,7 @@ NETS 7 ;
   - axi_awvalid ( PIN axi_awvalid ) ;
   - scan_in[0] ( PIN scan_in[0] ) ;
   - scan_out[0] ( PIN scan_out[0] ) ( u_flop QN ) ;
-  - tie_spare_axi_0 ( tie_spare_axi_0 L ) ( spare_axi_0 A ) ( spare_axi_0 B ) ( spare_axi_1 A ) ;
+  - tie_spare_axi_0 ( tie_spare_axi_0 L ) ( spare_axi_0 A ) ( spare_axi_0 B ) ( spare_axi_1 A ) ( spare_axi_2 B ) ;
   - spare_used ( spare_axi_0 Y ) ( u_load A ) ;
 END NETS
 END DESIGN
