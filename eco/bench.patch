@@ -366,7 +366,7 @@
 +endmodule
 --- a/tb/llc_slice_tb.sv
 +++ b/tb/llc_slice_tb.sv
-@@ -119,6 +119,17 @@
+@@ -133,6 +133,17 @@
      .axi_rresp       (axi_rresp)
    );
  
@@ -384,7 +384,7 @@
    // Bench state
  
    string test_name;
-@@ -188,6 +199,7 @@
+@@ -202,6 +213,7 @@
    int beats_received;
    int reads_completed;
    int last_latency;
@@ -392,7 +392,7 @@
  
    // Memory side
    typedef struct {
-@@ -210,6 +222,7 @@
+@@ -224,6 +236,7 @@
    bit fill_duplicates;
    int misses_seen;
    int fills_done;
@@ -400,7 +400,7 @@
  
    int evict_word;
    line_addr_t evict_la;
-@@ -519,6 +532,7 @@
+@@ -557,6 +570,7 @@
        fail($sformatf("mesh_rdat_last %b on beat %0d of read %h", last, beat, id));
      if (beat == 0) begin
        last_latency = int'(cycle - record.accepted);
@@ -408,7 +408,7 @@
        if (last_read_seq.exists(record.la) && record.seq < last_read_seq[record.la])
          fail($sformatf("read %h of line %h returned after a later read of that line", id, record.la));
        last_read_seq[record.la] = record.seq;
-@@ -697,6 +711,7 @@
+@@ -735,6 +749,7 @@
    function automatic void finish_fill(int id);
      trace(fills[id].la, $sformatf("fill ID %0d accepted", id));
      fills[id].busy = 0;
@@ -416,15 +416,15 @@
      if (corrupt_once("fill_reuse")) begin
        fills[id].busy = 1;
        fills[id].due = '1;
-@@ -2623,6 +2638,7 @@
-                reached);
+@@ -2662,6 +2677,7 @@
        set_backpressure(10);
        check_totals("end of retirement cases");
+       fill_against_streams();
 +      revision_cases();
      endtask
  
-     // From a core reset, write line A of a fresh data set and read three more lines of that set, so that A, dirty
-@@ -3134,6 +3150,265 @@
+     // Fill against streams of hits
+@@ -3265,6 +3281,240 @@
        check_totals("end of minimum resets");
      endtask
  
@@ -432,31 +432,6 @@
 +    // Cases of revision ECO
 +    // They run from a cleared cache after a core reset, with the keys of the first pass kept, so that every pass of
 +    // the fill case sees the same addresses, sets and cycles.
-+
-+    bit [39:0] case_keys [3];
-+
-+    task restart_slice(string what);
-+      $display("BENCH cycle %0d: core reset before %s", cycle, what);
-+      apply_reset(1, 0, 8);
-+      configure(case_keys[0], case_keys[1], case_keys[2]);
-+    endtask
-+
-+    // Random sector whose line la[1:0] lies in data row row
-+    function line_addr_t row_line(bit [7:0] row);
-+      sector_addr_t sa;
-+      sa = random_sector();
-+      return {sa[39:6], row};
-+    endfunction
-+
-+    // Bank of a present line, as the model placed it
-+    function int line_bank(line_addr_t la);
-+      int way;
-+      int set;
-+      way = model.find_sector(la[41:2], set);
-+      if (way < 0 || !model.line_valid[way][set][la[1:0]])
-+        return -1;
-+      return int'(model.line_bank[way][set][la[1:0]]);
-+    endfunction
 +
 +    // One pass of a prefetch fill against hits to the other banks. The four lines of row_lines go to banks 0 to 3
 +    // of one empty data row. The prefetch P goes to bank 0 of another empty row, and its fill is released while
@@ -690,7 +665,7 @@
    endclass
  
    bench_sequences sequences;
-@@ -3255,10 +3530,11 @@
+@@ -3392,10 +3642,11 @@
      rng_sink = new(seed + 202);
      rng_memory = new(seed + 303);
      rng_axi = new(seed + 404);
@@ -717,7 +692,7 @@
  runs=(
    "+test=workload +seed=1"
    "+test=random +seed=1"
-@@ -120,7 +124,7 @@
+@@ -125,7 +129,7 @@
  mkdir -p "$build"
  echo "building the bench in $build"
  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \

@@ -2,6 +2,20 @@
 
 `timescale 1ns/1ps
 
+// Lost cycles at the bank scheduler, recorded by the checker that the bench runner binds into the RTL
+// A fill that loses an eighth cycle running would set off change b's priority, so the bound is seven.
+package llc_lost_cycle_pkg;
+
+  int bound = 7;
+  bit attached;
+  int longest;
+  int longest_bank;
+  int runs;
+  int window;
+  string faults [$];
+
+endpackage
+
 module llc_slice_tb;
 
   import llc_model_pkg::*;
@@ -250,6 +264,7 @@ module llc_slice_tb;
   endfunction
 
   function automatic void finish_bench();
+    report_lost_cycles();
     $display("BENCH SUMMARY test=%s seed=%0d cycles=%0d requests=%0d reads=%0d misses=%0d fills=%0d evictions=%0d",
              test_name, seed, cycle, requests_accepted, reads_completed, misses_seen, fills_done, evictions_seen);
     if (exact || model.replayed + model.sector_victims > 0)
@@ -261,6 +276,29 @@ module llc_slice_tb;
     else
       $fatal(1, "BENCH FAIL: %0d errors", errors);
   endfunction
+
+  // Lost cycles at the scheduler, where the runner has bound the checker into the RTL
+  bit lost_cycles_required;
+  bit lost_cycles_reported;
+
+  function automatic void report_lost_cycles();
+    if (lost_cycles_reported)
+      return;
+    lost_cycles_reported = 1;
+    if (llc_lost_cycle_pkg::attached) begin
+      $display("BENCH lost cycles: longest run %0d (bank %0d), %0d runs, bound %0d", llc_lost_cycle_pkg::longest,
+               llc_lost_cycle_pkg::longest_bank, llc_lost_cycle_pkg::runs, llc_lost_cycle_pkg::bound);
+      $display("FIGURE lost_cycles_longest %0d", llc_lost_cycle_pkg::longest);
+    end
+    else if (lost_cycles_required)
+      fail("lost cycles: +lost_cycles is given, but no checker is bound into the scheduler");
+    else
+      $display("BENCH lost cycles: not checked, no checker is bound into the scheduler");
+  endfunction
+
+  always @(posedge clk)
+    while (llc_lost_cycle_pkg::faults.size() > 0)
+      fail(llc_lost_cycle_pkg::faults.pop_front());
 
   function automatic void check_model();
     while (model.faults.size() > 0)
@@ -2623,6 +2661,99 @@ module llc_slice_tb;
                reached);
       set_backpressure(10);
       check_totals("end of retirement cases");
+      fill_against_streams();
+    endtask
+
+    // Fill against streams of hits
+    // Each pass starts from a core reset with the same keys, so that the passes differ only in the stream and in the
+    // point at which the fill is released.
+
+    bit [39:0] case_keys [3];
+
+    task restart_slice(string what);
+      $display("BENCH cycle %0d: core reset before %s", cycle, what);
+      apply_reset(1, 0, 8);
+      configure(case_keys[0], case_keys[1], case_keys[2]);
+    endtask
+
+    // Random sector whose line la[1:0] lies in data row row
+    function line_addr_t row_line(bit [7:0] row);
+      sector_addr_t sa;
+      sa = random_sector();
+      return {sa[39:6], row};
+    endfunction
+
+    // Bank of a present line, as the model placed it
+    function int line_bank(line_addr_t la);
+      int way;
+      int set;
+      way = model.find_sector(la[41:2], set);
+      if (way < 0 || !model.line_valid[way][set][la[1:0]])
+        return -1;
+      return int'(model.line_bank[way][set][la[1:0]]);
+    endfunction
+
+    // Read the four lines of row_lines into banks 0 to 3 of an empty data row, hold the fill of a prefetch of
+    // prefetch_line (bank 0 of the next row), and stream 64 hits to banks 1 to 3, one a cycle: reads and full-line
+    // writes alternately, or two reads then two writes. The fill is released after release_after requests of the
+    // stream, so that it waits at the scheduler while the stream runs.
+    task stream_pass(line_addr_t row_lines [4], line_addr_t prefetch_line, bit pairs, int release_after);
+      request_t list [$];
+      int id;
+      int target;
+      foreach (row_lines[k])
+        read_line(row_lines[k]);
+      foreach (row_lines[k])
+        if (line_bank(row_lines[k]) != k)
+          fail($sformatf("fill against streams: setup placed line %h in bank %0d, not %0d", row_lines[k],
+                         line_bank(row_lines[k]), k));
+      fill_auto = 0;
+      issue(exact_request(prefetch_line, OP_PREFETCH));
+      wait_miss_taken(prefetch_line, id);
+      if (id < 0)
+        return;
+      for (int i = 0; i < 64; i++)
+        list.push_back(exact_request(row_lines[1 + i % 3], (pairs ? i % 4 < 2 : i % 2 == 0) ? OP_READ : OP_FULL));
+      llc_lost_cycle_pkg::window = 0;
+      target = requests_accepted + release_after;
+      foreach (list[i])
+        request_queue.push_back(list[i]);
+      while (requests_accepted < target)
+        @(posedge clk);
+      fills[id].released = 1;
+      while (request_queue.size() > 0)
+        @(posedge clk);
+      fill_auto = 1;
+      settle_exact("fill against a stream of hits");
+      if (llc_lost_cycle_pkg::attached)
+        $display("BENCH cycle %0d: fill against %s, released after %0d requests: longest lost run %0d", cycle,
+                 pairs ? "read pairs and write pairs" : "alternate reads and writes", release_after,
+                 llc_lost_cycle_pkg::window);
+    endtask
+
+    task fill_against_streams();
+      line_addr_t row_lines [4];
+      line_addr_t prefetch_line;
+      bit [7:0] row;
+      $display("BENCH cycle %0d: a prefetch fill in bank 0 against streams of hits to banks 1 to 3", cycle);
+      exact = 1;
+      arch_check = 1;
+      set_backpressure(0);
+      fill_auto = 1;
+      fill_delay_min = 2;
+      fill_delay_max = 8;
+      foreach (case_keys[i])
+        case_keys[i] = 40'(rng.next());
+      row = 8'(rng.below(256));
+      foreach (row_lines[k])
+        row_lines[k] = row_line(row);
+      prefetch_line = row_line(row + 8'd1);
+      for (int pairs = 0; pairs < 2; pairs++)
+        for (int release_after = 0; release_after < 8; release_after++) begin
+          restart_slice("a fill against a stream of hits");
+          stream_pass(row_lines, prefetch_line, pairs, release_after);
+        end
+      check_counters("end of the fill against streams");
     endtask
 
     // From a core reset, write line A of a fresh data set and read three more lines of that set, so that A, dirty
@@ -3247,6 +3378,12 @@ module llc_slice_tb;
       seed = 1;
     if (!$value$plusargs("corrupt=%s", corrupt))
       corrupt = "";
+    lost_cycles_required = $test$plusargs("lost_cycles");
+    lost_cycles_reported = 0;
+    if (corrupt == "lost_bound") begin
+      llc_lost_cycle_pkg::bound = 0;
+      $display("BENCH cycle %0d: self-test corrupts lost_bound", cycle);
+    end
     tracing = $value$plusargs("trace_line=%h", trace_line);
     trace_all = $test$plusargs("trace_all");
     tracing = tracing || trace_all;

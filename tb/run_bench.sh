@@ -79,6 +79,7 @@ selftest=(
   "evict_resume|+test=exact +seed=3|did not settle"
   "pair_spacing|+test=ordering +seed=8|pairs behind a fill were accepted on successive cycles"
   "write_victim|+test=ordering +seed=8|was not the victim"
+  "lost_bound|+test=ordering +seed=8|cycles running to hits, beyond the bound"
 )
 
 # Print the run list alone
@@ -116,6 +117,10 @@ for file in rtl/*_pkg.sv rtl/*.sv; do
 done
 files+=(tb/llc_model.sv tb/llc_slice_tb.sv)
 
+# Bind the lost-cycle checker into the scheduler, and let every run require it with +lost_cycles
+# Sign-off's bench may not reach inside the slice, so its configuration leaves this file out.
+files+=(tb/llc_lost_cycles.sv)
+
 # Build
 mkdir -p "$build"
 echo "building the bench in $build"
@@ -139,7 +144,7 @@ if [ $mode = selftest ]; then
     fi
     log="$build/corrupt=$name.log"
     # shellcheck disable=SC2086
-    timeout 120 "$build/llc_slice_tb" $args +corrupt=$name +period_ns=$period_ns > "$log" 2>&1
+    timeout 120 "$build/llc_slice_tb" $args +corrupt=$name +lost_cycles +period_ns=$period_ns > "$log" 2>&1
     if grep -q "self-test corrupts $name" "$log" || [ "$name" = axi_phase ] || [ "$name" = hit_pace ] ||
        [ "$name" = axi_silent ] || [ "$name" = request_silent ] || [ "$name" = watchdog ] ||
        [ "$name" = enable_late ] || [ "$name" = init_done ] || [ "$name" = stale_fill ]; then
@@ -166,7 +171,7 @@ for args in "${runs[@]}"; do
   log="$build/$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 120 "$build/llc_slice_tb" $args +period_ns=$period_ns > "$log" 2>&1
+  timeout 120 "$build/llc_slice_tb" $args +lost_cycles +period_ns=$period_ns > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | tail -n 1)
