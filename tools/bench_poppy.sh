@@ -15,6 +15,7 @@ mkdir -p "$build"
   ls rtl/*_pkg.sv rtl/*.sv | grep -v -x rtl/llc_pkg.sv | awk '!seen[$0]++'
   echo tb/llc_model.sv
   echo tb/llc_slice_tb.sv
+  echo tb/llc_lost_cycles.sv
 } > "$build/files.f"
 
 # Take the runs from the Verilator runner; its random start plusargs mean nothing here, where every flop starts unknown
@@ -41,7 +42,7 @@ for args in "${runs[@]}"; do
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
   timeout 600 poppy sim -f "$build/files.f" --top llc_slice_tb --seed "${seed:-1}" --threads 4 \
-    $args +period_ns=$period_ns > "$log" 2>&1
+    $args +lost_cycles +period_ns=$period_ns > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | tail -n 1)
