@@ -163,6 +163,42 @@ at ``func`` SS the worst such path, from ``u_tag`` to ``u_scheduler.cmd_set[1]``
 inputs: from the same requests and the grant through the eighth-loss test and the other banks' OR to bit 0 of each
 timer, about three stages more than the grant's own path into the timers. The ECO top's sign-off slack decides.
 
+Lost cycles at the slice's ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Change b acts only on a fill's eighth lost cycle running, so it cannot be seen at the slice's ports as long as no fill
+loses more than seven cycles running. Seven is therefore the bound that the slice bench holds every RTL run to, in
+both revisions.
+
+The flow control of the mesh ports limits how fast hit operations can become ready, but not for how long. Every READ
+takes one of the three read credits, and a credit comes back when a line enters the read-data output stage, which
+holds each line for two cycles. Every WRITE needs a pool slot that holds both beats of its line, and the write-data
+port takes one beat a cycle. In n cycles the scheduler can therefore issue at most 3 + n/2 READs and 4 + n/2 WRITEs
+(rounded up), and EVICT_READs of dirty victims add to these with the eviction buffer's own room. A bank is busy in
+the cycle after each of its operations (three cycles after a MERGE), so a run needs hits of at least two other
+banks, which a stream to banks 1 to 3 supplies. Reads and full-line writes together can thus supply one hit a cycle,
+which is as fast as the scheduler grants, and the sum of about 7 + n is never below n. The ports alone do not bound
+the run below eight. What ends a run in practice is the latency of the two loops, the return of a credit and the refill
+of a slot, which the write data and the read data of the stream cannot always cover.
+
+The bound is therefore checked and measured, not derived. The slice bench's ``ordering`` run ends with a prefetch
+fill in bank 0 against 64 hits to banks 1 to 3 arriving one a cycle, in two patterns (reads and full-line writes
+alternately, and two reads then two writes), with the fill released after 0 to 7 requests of the stream. In both
+revisions the longest runs are 7 lost cycles with the paired stream released after 2 or 7 requests and 6 with the
+alternating stream released after 5 (run lost-1 in the run record *ECO revision: bench, coverage and mutants*). A
+sweep of 16 stream patterns with release points 0 to 47, on the base RTL with three seeds, found no run longer than
+7 (run lost-2). The margin is thus zero: the ports bring a fill to seven lost cycles running, one short of the cycle
+at which change b acts, and no test has found an eighth.
+
+The check is a checker module (``tb/llc_lost_cycles.sv``) that the bench runner binds into every ``llc_scheduler``.
+It counts, per bank, the cycles running in which ``fill_request[b]`` is high, ``grant[b]`` is low and a hit is
+granted (``grant & hit_request``), asserts that the count stays at or below the bound, and hands a failure to the
+bench, which prints it as a ``BENCH ERROR``. The bench prints the longest run of the whole run in its summary
+(``BENCH lost cycles`` and ``FIGURE lost_cycles_longest``). The checker reads internal signals, so it exists only in
+RTL runs. A netlist has no ``llc_scheduler``, and the binding attaches nothing there. Sign-off's bench does not
+compile the checker either, because sign-off's design check rejects a bench that reaches inside the design. The
+runner passes ``+lost_cycles`` to every run, so that an RTL run without the checker fails instead of skipping it.
+
 Assertions
 ~~~~~~~~~~
 
@@ -359,11 +395,10 @@ pass sees the same sets and cycles.
        returns as many cycles after the fill, and before as many stream reads, as in the first pass.
      - The same.
 
-The fill cases of the slice bench cannot tell the revisions apart. The hits that the mesh ports can supply are bounded
-by three read credits with one line of read data every two cycles, and by the write data at one beat a cycle, and the
-fill sequencing takes operation port cycles around the FILL. The scheduler therefore has a cycle with no hit ready
-within a few cycles of the FILL's arrival, and the fill is written then in both revisions. In the ECO bench runs no fill
-lost more than three cycles running, so the other banks were never held there.
+The fill cases of the slice bench cannot tell the revisions apart. In the fill against hits case the scheduler has a
+cycle with no hit ready within three cycles of the FILL's arrival, and the fill is written then in both revisions.
+No fill of any slice bench run loses more than seven cycles running (*Lost cycles at the slice's ports*), so the
+other banks are never held there.
 
 The scheduler testbench (``tb/llc_scheduler_tb.sv``, added by the testbench patch) drives the scheduler's ports alone,
 with every resource ready, and reads the issue order from the command register. It runs in four ways:

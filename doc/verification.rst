@@ -5,7 +5,9 @@ The slice is verified at its ports by one self-checking testbench, ``llc_slice_t
 with the reference model ``llc_model_pkg`` in ``tb/llc_model.sv``. Both are written from the specification alone:
 *Interface of the LLC slice*, and for latency and ECC the sections *Hit pipeline*, *Bank operations* and *ECC code*
 of *Microarchitecture*. The bench instantiates the slice once as ``dut``, reaches nothing inside it and overrides
-no parameter, so the same runs serve the RTL and the netlists.
+no parameter, so the same runs serve the RTL and the netlists. The one exception is a checker of the bank
+scheduler's lost cycles (``tb/llc_lost_cycles.sv``), which the bench runners bind into the RTL (see *Lost-cycle
+checker*).
 
 Running the bench
 -----------------
@@ -14,7 +16,8 @@ Running the bench
 from the project's root, prints one line per run with its figures, and ends with ``N passed, M failed``. It exits
 non-zero on a failure. Name runs on the command line to run only those (``tb/run_bench.sh workload ecc``).
 ``BENCH_JOBS`` sets the number of compile jobs (4 by default), so set it to your share of the machine.
-``make bench-4state`` runs the same list in the four-state simulator, where every flop starts unknown.
+``make bench-4state`` runs the same list in the four-state simulator, where every flop starts unknown. Both
+runners compile ``tb/llc_lost_cycles.sv`` and pass ``+lost_cycles`` to every run.
 
 A run passes when its last line is ``BENCH PASS``. Every failed check prints ``BENCH ERROR`` with the cycle, and
 a failing run ends in ``$fatal`` with ``BENCH FAIL``.
@@ -34,6 +37,8 @@ a failing run ends in ``$fatal`` with ``BENCH FAIL``.
      - print every request, miss, fill, eviction and read beat of one line, or of every line
    * - ``+corrupt=NAME``
      - self-test: spoil one input of one check (see *Self-test*)
+   * - ``+lost_cycles``
+     - fail the run if no lost-cycle checker is bound into the scheduler
 
 Bench structure
 ---------------
@@ -116,6 +121,9 @@ Checks in every run
        the four-state simulator can see this.
    * - watchdog
      - Every run and every wait has a cycle limit.
+   * - lost cycles
+     - In RTL runs of the bench runners, no fill loses more than seven cycles running to hits at the bank
+       scheduler (see *Lost-cycle checker*).
 
 Runs
 ----
@@ -184,8 +192,9 @@ Runs
        *Model checking of the protocol and the pipeline* run under the model: a read miss followed on the next
        cycle by a read of another line of its sector (one miss only), and a read miss followed by a write and a
        read of its sector, which are held off and replayed by the fill in acceptance order. Five more sweep the
-       timing of a request against a fill, a free or a retirement (see *Cases from the model checks*).
-     - model, architectural for the cases after the sweeps
+       timing of a request against a fill, a free or a retirement (see *Cases from the model checks*). Last, a
+       prefetch fill in bank 0 waits against 16 streams of hits to banks 1 to 3 (see *Lost-cycle checker*).
+     - model, architectural for the cases after the sweeps, and the model again for the fill against streams
    * - ``reset_mid``
      - ``rst_n`` alone in mid-traffic with a register read in flight, the first register read after it, a fill
        naming no waiting miss (accepted and dropped), then ``rst_axi_n`` alone for 300 to 400 cycles with a
@@ -395,6 +404,63 @@ this bench and with the bench of commit 2066ac1. The unchanged RTL passes both.
      - fails in the victim chase (a miss for a line whose eviction the model still owes). A copy of the bench that
        runs the retirement cases first fails there too, with the miss ahead of the eviction and stale read data.
 
+Lost-cycle checker
+------------------
+
+The bank scheduler lets hits win over a fill. A fill loses a cycle when ``fill_request[b]`` is high, ``grant[b]``
+is low and a hit of another bank is granted. Change b of revision ECO acts on the eighth such cycle running, so the
+checker holds every RTL run to at most seven, in every revision. Why the ports do not bound the run by themselves
+is argued in *ECO revision*, *Lost cycles at the slice's ports*.
+
+``tb/llc_lost_cycles.sv`` holds the checker module and a ``bind`` to ``llc_scheduler``. The checker counts the lost
+cycles running of each bank, asserts the bound (``lost_cycles``) and passes a failure to the bench through the
+package ``llc_lost_cycle_pkg`` in ``tb/llc_slice_tb.sv``, which prints it as a ``BENCH ERROR``. The bench's summary
+gives the longest run (``BENCH lost cycles``, ``FIGURE lost_cycles_longest``) or says that nothing was checked.
+Only ``tb/run_bench.sh``, ``make bench-4state`` and the cross runs of the revisions compile the file, and they pass
+``+lost_cycles``, with which a run fails if the checker is not attached. Two kinds of run go without it:
+
+* Sign-off's bench, gate-level, coverage and mutant runs, because sign-off's design check fails a bench that
+  reaches inside the design (its item ``bench/inside`` failed on the ``bind`` when it was tried in the bench
+  file). The designs' bench lists therefore leave the file out.
+* Netlist runs, which have no ``llc_scheduler``, so the ``bind`` attaches nothing.
+
+The ``ordering`` run ends with the case that presses the bound. Each of 16 passes starts with a core reset, reads
+four lines into banks 0 to 3 of one data row, holds the fill of a prefetch to bank 0 of the next row and sends 64
+hits to banks 1 to 3, one a cycle, either reads and full-line writes alternately or two reads then two writes. The
+fill is released after 0 to 7 requests of the stream, and each pass prints its longest lost run. The self-test
+entry ``lost_bound`` lowers the bound to 0, and the ``ordering`` run must then fail on the checker.
+
+In run lost-1 (RTL of commit 2066ac1 with the patches of both revisions, Verilator 5.046) every run passed, with
+these longest runs of lost cycles. The four-state simulator (``make bench-4state``) gave the same for the base
+revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Base revision
+     - Revision ECO
+     - Revision C
+   * - ``ordering``
+     - 7
+     - 7
+     - 7
+   * - ``random``, seeds 1 and 2
+     - 2, 1
+     - 2, 2
+     - 2, 2
+   * - ``reset_mid``, ``reset_min``
+     - 1, 1
+     - 1, 1
+     - 1, 1
+   * - the other six
+     - 0
+     - 0
+     - 0
+
+In the fill against streams, the paired stream released after 2 or 7 requests gives 7 and the alternating stream
+released after 5 gives 6. The other 13 passes give 0 to 4, in every revision alike.
+
 Design review coverage
 ----------------------
 
@@ -487,10 +553,11 @@ Not checked
 Self-test
 ---------
 
-``tb/run_bench.sh --selftest`` runs the bench 55 times, each with one ``+corrupt`` entry that spoils one observed
+``tb/run_bench.sh --selftest`` runs the bench 56 times, each with one ``+corrupt`` entry that spoils one observed
 output or one bench input, and requires the run to fail with the message of the check that the entry aims at.
 The entries cover every row of *Checks in every run* and the run-specific checks of latency, hit pace,
-throughput, STATUS, counters, register values, CONFIG, INIT_DONE, settling, the stale fills and the watchdog. The
+throughput, STATUS, counters, register values, CONFIG, INIT_DONE, settling, the stale fills, the watchdog and the
+lost-cycle bound (``lost_bound``, which sets the bound to 0). The
 unknown-value check fails in the four-state simulator with ``+corrupt=unknown``. Checks that share one comparison routine (every
 register compare, every wait limit) are shown once.
 
@@ -1152,9 +1219,10 @@ listed again, so the two tables below name the first form's.
      - the 12 slice runs passed, the scheduler runs passed, the cover printed its line, and ``two_fills`` failed on
        ``one_fill``. A scheduler whose flag is never set failed on ``ninth_cycle``, as in Verilator.
 
-In the ECO bench runs of the slice no fill lost more than three cycles running. The tag partition's survivors are the
-two of the base revision (the way-2 key fold bit, and the reset value of a way-1 count set to 2). The top's draw adds
-two survivors in change b to the base revision's survivors:
+In the ECO bench runs of these results no fill lost more than three cycles running. With the fill against streams of
+the ``ordering`` run, a fill loses up to seven (run lost-1, *Lost-cycle checker*). The tag partition's survivors are
+the two of the base revision (the way-2 key fold bit, and the reset value of a way-1 count set to 2). The top's draw
+adds two survivors in change b to the base revision's survivors:
 
 .. list-table::
    :header-rows: 1
@@ -1200,3 +1268,123 @@ Not checked in revision ECO
 * The reset in mid-count at a count of 5 in the slice. The slice bench resets with a count of 3, and the count of 5
   is reached in the scheduler bench only.
 * Gate-level runs, equivalence and every layout check of the ECO levels, which need the ECO stage's layouts.
+
+Revision C
+----------
+
+Revision C is revision ECO with change c, in which the error log keeps the first line read with an uncorrectable
+word until software clears VALID (*Interface of the LLC slice*, *Error log*). Its testbench is the ECO bench patched
+once more by ``eco/bench_metal.patch``, and its RTL the ECO RTL patched by ``eco/metal.patch``. ``make
+metal-sources`` writes both to ``build/metal``. The bench is built for revision C with both defines,
+``LLC_REVISION_ECO`` and ``LLC_REVISION_C``, because revision C holds changes a and b too. The model then logs a
+line only while VALID is clear, and a write to ERR_ADDR_HI with byte strobe 3 and data bit 31 set clears VALID.
+To run it:
+
+.. code-block:: sh
+
+   make eco-sources metal-sources
+   BENCH_FLAGS="+define+LLC_REVISION_ECO +define+LLC_REVISION_C" build/metal/tb/run_bench.sh
+   make metal-cross
+
+Error log cases
+~~~~~~~~~~~~~~~
+
+The ``registers`` run ends with four cases, from a core reset, in every revision of the bench. Each line that they
+read holds a double error in one word, so every read of it is counted in UE_COUNT. Every check compares ERR_ADDR_LO
+and ERR_ADDR_HI with the revision's own expectation, and also the model's prediction where the model can follow
+the timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Sequence
+     - Base and ECO
+     - C
+   * - (a)
+     - Lines L0 and L1 are read, then the log.
+     - L1
+     - L0
+   * - (b)
+     - A clearing write (``0x8000_0000``, strobes ``1000``), then the log, a third line L2, the log, L0 again and
+       the log.
+     - L1 with VALID 1, then L2, then L0
+     - L0 with VALID 0, then L2, then L2
+   * - (c)
+     - A write of 0 to ERR_ADDR_HI, L1, a write of all ones with strobes ``0111``, L0, a write of all ones to
+       ERR_ADDR_LO, L1, with the log read after each step.
+     - the last line read each time
+     - L2 throughout, VALID 1
+   * - (d)
+     - Before each of 28 steps, a clearing write and a read of line X leave X logged. A read of line Y and a
+       clearing write are then started so that the write's handshake falls from 6 cycles before to 8 cycles after
+       the edge that counts Y, and the log is read. A read of line Z follows, and the log is read again.
+     - Y, then Z
+     - Y, then Y, for a write on Y's edge or earlier. X with VALID 0, then Z, for a later write.
+
+A line is counted, and logged where the revision logs it, on the ``clk`` edge that ends the cycle of its first
+read-data beat, when no line is ahead of it in the read-data buffer (*Microarchitecture*: the error log updates at
+the end of C+5, and a line that finds the buffer empty is in the output stage then). A register write acts on the
+``clk`` edge that ends its handshake. The bench measures both edges at the ports and judges each step by their
+difference. Before the writes, (d) reads UE_COUNT in 12 steps at the same offsets, which must include Y's count
+only when the read's handshake ends after Y's edge. So the ports show which edge counts a line, and the write steps
+then show the same-cycle rule. The case fails if no read and no write falls one cycle before, on or one cycle after
+that edge.
+
+Cross runs and faults
+~~~~~~~~~~~~~~~~~~~~~
+
+``make metal-cross`` runs the ``registers`` and ``ecc`` runs of the revision C bench on the RTL of revision ECO and
+of revision C, with the bench built for either revision. A pair of one revision must pass both runs, and a mixed
+pair must fail on each of the cases (a) to (d).
+
+Two faults were planted in copies of the revision C RTL outside the sources, and the revision C bench run on each
+(run metal-bench-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Result of ``registers``
+   * - A clearing write wins over a line counted on its edge (``error_keep`` taken as ``error_valid |
+       error_clear``)
+     - fails in (d) at offset 0, where X is left with VALID 0 instead of Y
+   * - Lines counted one cycle late (a second register for ``event_ue`` and ``error_la``)
+     - fails in (d): UE_COUNT read 1 cycle after the edge lacks the line, and the writes at offset 1 leave Y logged
+
+Results
+~~~~~~~
+
+Run metal-bench-1 used the RTL of commit 2066ac1 with ``eco/llc_tag.patch``, ``eco/llc_slice.patch`` and
+``eco/metal.patch``, and the bench with ``eco/bench.patch`` and ``eco/bench_metal.patch``, in Verilator 5.046.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``build/metal/tb/run_bench.sh`` built for revision C
+     - 12 passed, 0 failed. ``hit_gbps`` 25.60, ``hit_latency_cycles`` 9, longest lost run 7 (``ordering``)
+   * - the same with ``--selftest``
+     - 56 passed, 0 failed
+   * - ``make metal-cross``
+     - ECO on ECO and C on C pass both runs. Both mixed pairs fail ``registers`` on (a), (b), (c) and (d), and
+       ``ecc`` on ERR_ADDR after the write errors.
+   * - the ECO bench of ``build/eco`` on the revision C RTL
+     - 11 passed, 1 failed: ``ecc``, from its first log compare after two uncorrectable lines
+   * - (d) in the revision C pair
+     - the writes fell 6 cycles before to 8 cycles after the counting edge, and the UE_COUNT reads 1 cycle before
+       to 4 after. UE_COUNT included the line from 1 cycle after, and the log kept Y up to offset 0.
+   * - ``signoff run signoff/llc_slice_metal.toml -j 3 --only design,bench,coverage,mutants`` (metal-signoff-1)
+     - PARTIAL, every check passed. 99.66% of lines and 99.27% of branches, with the unreached items of revision
+       ECO. Mutants 28 of 30 and 16 of 20 in control logic, with the survivors of revision ECO.
+
+Not checked in revision C
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A core reset or an ``rst_axi_n`` reset during a clearing write, and a clearing write while the core is in reset.
+  *Error log* gives their outcome, but no case drives them.
+* A line that waits behind another in the read-data buffer, whose counting edge comes before its first beat. The
+  cases read with the buffer empty.
+* The error log under back-pressure and random traffic, besides the ``ecc`` run's compares after settling.
+* Gate-level runs, equivalence and the layout checks of revision C, which need its metal-only layout.
