@@ -57,6 +57,11 @@ flowrep-4,llc_bank,signoff timing,route-5 layout (sign-off timing checks alone),
 flowrep-5,llc_tag,signoff timing,route-5 layout (sign-off timing checks alone),68.7,0.0,8.7,not run,not run,not run,not run,not run,flow_vs_signoff.rst
 eco-bench-1,llc_tag_eco,signoff bench coverage and mutants,ECO patches on 2066ac1,not run,not run,not run,not run,not run,not run,not run,not run,eco_rtl.rst
 eco-bench-2,llc_slice_eco,signoff bench coverage and mutants,ECO patches on 2066ac1,not run,not run,not run,not run,not run,not run,not run,not run,eco_rtl.rst
+lost-2,llc_slice,scratch search for the longest lost-cycle run,16 hit streams x 48 release points on the RTL of 2066ac1 (longest 7 in base and ECO),not run,not run,not run,not run,not run,not run,not run,not run,eco_rtl.rst
+lost-1,llc_slice,bench with the lost-cycle checker,tb/run_bench.sh and the ECO bench on the RTL of 2066ac1 (12 passed each; longest lost run 7),not run,not run,not run,not run,not run,not run,not run,not run,eco_rtl.rst
+lost-3,llc_slice,signoff design bench coverage and mutants,bench of lost-1 on the RTL of 2066ac1 (PARTIAL; every check passed; mutants 29 of 30 and 17 of 20),not run,not run,not run,not run,not run,not run,not run,not run,eco_rtl.rst
+metal-bench-1,llc_slice_metal,bench and cross runs of revision C,eco/bench_metal.patch and eco/metal.patch on 2066ac1 (12 passed; mixed pairs fail on cases a to d),not run,not run,not run,not run,not run,not run,not run,not run,eco_rtl.rst
+metal-signoff-1,llc_slice_metal,signoff design bench coverage and mutants,signoff/llc_slice_metal.toml on make metal-sources with eco/bench_metal.patch (PARTIAL; every check passed; mutants 28 of 30 and 16 of 20),not run,not run,not run,not run,not run,not run,not run,not run,eco_rtl.rst
 clean-1,llc_bank,signoff,make signoff from a clean clone of commit 2066ac1,14.5,0.0,7.1,0,0,1864.7,17915.9,48.1,clean_signoff.rst
 clean-1,llc_tag,signoff,make signoff from a clean clone of commit 2066ac1,68.7,0.0,8.7,0,0,5561.5,15049.4,46.9,clean_signoff.rst
 clean-1,llc_slice,signoff,make signoff from a clean clone of commit 2066ac1,114.7,0.0,7.6,0,0,6209.1,122276.0,not kept,clean_signoff.rst

@@ -171,3 +171,11 @@ Not run or not checked
   exclusion in the sign-off configurations.
 * The sweeps show their windows only through the changed copies above. A change of the fill sequencing can move a
   window out of a sweep's offsets without any run failing.
+* The lost-cycle bound of seven is measured, not proved (run lost-2 in *ECO revision: bench, coverage and
+  mutants*). The ports can supply a hit in every cycle, and the fill against streams of the ``ordering`` run
+  reaches seven lost cycles running, one short of the cycle in which change b acts. No run has shown an eighth, and
+  no proof excludes one.
+* Sign-off's bench, coverage, mutant and gate-level runs go without the lost-cycle checker, because sign-off's
+  design check fails a bench that binds into the design. Only the project's runners check the bound.
+* In revision C, no case drives a core or AXI4-Lite reset during a clearing write, nor a line counted while it waits
+  behind another in the read-data buffer.
