@@ -431,8 +431,9 @@ fill is released after 0 to 7 requests of the stream, and each pass prints its l
 entry ``lost_bound`` lowers the bound to 0, and the ``ordering`` run must then fail on the checker.
 
 In run lost-1 (RTL of commit 2066ac1 with the patches of both revisions, Verilator 5.046) every run passed, with
-these longest runs of lost cycles. The four-state simulator (``make bench-4state``) gave the same for the base
-revision.
+these longest runs of lost cycles. In the four-state simulator (``make bench-4state``, base revision) every run
+passed too, with 7 in ``ordering``, 1 in both ``random`` runs and in ``reset_mid``, and 0 in the others. Why the
+``random`` and ``reset_min`` figures differ between the simulators was not looked into.
 
 .. list-table::
    :header-rows: 1

@@ -146,7 +146,7 @@ Run lost-1 ran the benches with the checker:
    * - ``make eco-cross``
      - every pair as required, and each of the three scheduler assertions caught its bad input
    * - ``make bench-4state``
-     - 12 passed, longest 7 (``ordering``)
+     - 12 passed, longest 7 (``ordering``), 1 (``random``, ``reset_mid``), 0 in the others
    * - ``signoff run signoff/llc_slice.toml --only design,bench``
      - PASS, 15 of 15 bench items in 25 s. The checker is not compiled there, and each run prints that nothing
        was checked.
