@@ -222,8 +222,8 @@ done in metal alone. They were added after netlist freeze, with the RTL unchange
 level were built and signed off again with them (release 1.2), and the ECO revision was made again on those
 layouts. They sit in clusters beside the logic where late changes fall, about 1.5% of each level's cells. The
 registers block is placed in the hub, next to the event sources that it counts, and the AXI4-Lite slave's data
-flops along the north band, so the top's AXI4-Lite registers and slave get two clusters, one in the hub and one at
-the east end by the AXI pins:
+flops along the north band, so the top's AXI4-Lite registers and slave get two clusters, one in the hub and one
+beside the slave's handshake flops, which lie in the north band over bank 3 and at the east end by the AXI pins:
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +260,7 @@ the east end by the AXI pins:
      - ``axi``
      - 4
      - the AXI4-Lite slave's handshake flops (``u_axi.*_seen``, ``busy``, ``prefer_read``, ``write_ready``,
-       ``axi_bvalid``, ``axi_arready``) at the east end
+       ``axi_bvalid``, ``axi_arready``), on ``clk_axi``
    * - ``llc_slice``
      - ``scheduler``
      - 8
@@ -282,7 +282,7 @@ The cells are added by ``flow/scripts/spares.tcl`` after global placement, from 
 and ``SPARE_MIX`` in ``flow/LEVEL/config.mk``. The script finds each cluster's registers by name, lays its groups
 out in rows around their median position, and locks them while incremental placement runs, so legalization only
 moves them to the nearest free sites. ``flow/scripts/spare_ties.tcl`` then ties every data input low, eight
-inputs to a TIELOx1, and marks the gates, the ties and the tie nets dont_touch, so that no repair step removes,
+inputs to a TIELOx1, and marks the spares, the ties and the tie nets dont_touch, so that no repair step removes,
 resizes or buffers them. Outputs stay open. The spares are named ``spare_CLUSTER_N``, their ties
 ``tie_spare_CLUSTER_N`` and the tie nets ``tie_spare_CLUSTER_N_low``.
 
@@ -292,8 +292,8 @@ branch for the others), so the tree drives them like the registers that they ser
 into the chains by location. A change that uses one then needs no edit of the clock tree or the chains, only its
 data pin and output, and the tree of a metal change stays frozen. The cost is small: 12 flops in each bank, 56 in
 the tag partition and 52 in the top add under 1% of each level's clock sinks, and a chain grows by a few flops
-(every chain stays under 1,000). The flops are kept free until the tree is built, because the tree builder stops
-on a flop that repair may not touch, and dont_touch from then on.
+(every chain stays under 1,000). The flops are dont_touch like the gates, except while the clock tree stage
+builds the tree and stitches the chains again, because the tree builder stops on a flop that repair may not touch.
 
 The final-layout check (``make final-check``) counts each cluster's spares by master against its groups and mix,
 and fails when a data input is not on a tie cell or an output reaches anything but the scan chains. A layout made

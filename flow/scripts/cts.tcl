@@ -4,6 +4,13 @@ set design_input $::env(RESULTS)/place.odb
 source flow/scripts/open.tcl
 set block [ord::get_db_block]
 
+# Free the spare flops for the tree builder and the stitch
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_[a-z]+_[0-9]+$} [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 # Build the tree
 # The SRAM clock pins are sinks of the register tree. The builder gives each its own leaf buffer and balances it
 # with the registers, so no macro tree clocks them early.
@@ -20,9 +27,7 @@ if {$::env(SCAN_CHAINS) > 0} {
 # Buffer the scan enable
 source flow/scripts/scan_enable.tcl
 
-# Keep the spare flops from repair
-# They stay free until the tree is built and the chains are stitched again, since the builder stops on a flop that
-# repair may not touch.
+# Keep the spare flops from repair again
 foreach inst [$block getInsts] {
   if {[regexp {^spare_[a-z]+_[0-9]+$} [$inst getName]]} {
     $inst setDoNotTouch 1

@@ -54,10 +54,11 @@ dict for {cluster iterms} $clusters {
     incr ties
   }
 }
-# Keep the spare gates from repair
-# Spare flops stay free, since the clock tree builder stops on a flop that repair may not touch.
+# Keep the spares from repair
+# The clock tree stage frees the spare flops while it builds the tree and stitches the chains again, since the
+# builder stops on a flop that repair may not touch.
 foreach inst [$block getInsts] {
-  if {[regexp {^spare_[a-z]+_[0-9]+$} [$inst getName]] && ![[$inst getMaster] isSequential]} {
+  if {[regexp {^spare_[a-z]+_[0-9]+$} [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
