@@ -233,31 +233,31 @@ worked through without finding a fault, and its third column gives the reason.
      - Covering test or run
    * - ``flow/scripts/spare_ties.tcl`` gives each tie cell and its net one name (``tie_spare_command_0``), so the written netlist declares a wire and a cell of that name. Sign-off's netlist reader stops there: ``signoff run signoff/llc_bank.toml --only structure,equiv`` on the bank's routed layout with spares ended in ERROR on both, since the reader cannot add the cell ``tie_spare_command_0`` "because a signal with the same name was already created", so every check that reads a final netlist fails at every level. Verilator, in which sign-off runs the bench on the final netlist, rejects the same construct ("Instance has the same name as variable"), and the project's simulator only warns. With the 42 tie nets renamed in a copy of the DEF, both sign-off checks passed (6 of 6 items each).
      - high
-     - Name the tie nets apart from their cells (``tie_spare_CLUSTER_N_net``). The final-layout check fails where a net and an instance share a name, and ``tests/cases/floorplan_bad`` gets such a pair.
-     - ``make floorplan-check-fails``. ``signoff run ... --only structure,equiv,gatesim`` on each level's routed layout with spares.
+     - Fixed: the tie nets are ``tie_spare_CLUSTER_N_low``. The final-layout check fails where a net and an instance share a name (``names_distinct``), and ``tests/cases/floorplan_bad`` has such a pair.
+     - ``make floorplan-check-fails``. Sign-off of every level with spares (run so-spares-1).
    * - The top's sweep of unloaded buffers before tie repair ran after the spares were added and before they were kept from repair, so it removed all 52 spare buffers (place log: 64 buffers removed, 12 expected; the routed top held no BUFx2 or BUFx4 spare).
      - medium
      - The sweep skips ``spare_*`` (the place log now reads 12 buffers removed).
      - Floorplan and scan check of the routed top: 442 of 442 spares, every cluster and spare item passing.
    * - The item ``spares_used`` only looks for each listed spare by name, and a listed spare skips the input and output items. On ``tests/cases/floorplan_bad`` with ``CHECK_SPARES_USED=spare_axi_1``, a spare whose output drives nothing and whose input B floats, ``spares_used`` and ``spare_inputs`` both pass (``spare_inputs`` fails without the listing).
      - medium
-     - A listed spare must drive a load off the scan chains, and none of its inputs may float or stay on a spare tie. The bad case gets a listed spare that is left unused.
+     - Fixed: a listed spare must drive a load off the scan chains and have no open input. The bad case lists a spare that is left unused, with an open input.
      - ``make floorplan-check-fails``, with ``spares_used`` and ``spare_inputs`` among the expected failures.
    * - The ``axi`` cluster serves flops on ``clk_axi``, but ``flow/scripts/spares.tcl`` joins every spare flop to the ``clk`` port. A metal change of the AXI4-Lite slave that needs a flop would get one that samples twice in each ``clk_axi`` cycle, and moving it to the ``clk_axi`` tree is an edit of the frozen tree.
      - low
-     - Join the ``axi`` cluster's spare flops to the divider's gated clock, or give its two flops a group to the ``registers`` cluster.
+     - Fixed: each cluster's spare flops take the clock net of most of its registers, so the ``axi`` cluster's are on ``clk_axi``.
      - Floorplan and scan check: every spare flop is on the clock of the registers that its cluster serves.
    * - The floorplan's table of clusters does not match the flow. The top has ``registers`` (8 groups, in the hub at about x = 196 um), ``axi`` (4), ``scheduler`` (8) and ``hub`` (6) in ``flow/llc_slice/config.mk``, against ``axi`` (10, holding the registers "at the east end"), ``scheduler`` (8) and ``hub`` (8) in the table. The text gives 20 spare flops in each bank, and the bank's mix gives 12.
      - low
-     - Take the table and the counts from the settings.
+     - Fixed: the table and counts follow the settings.
      - None beyond the floorplan check, which reads the settings.
    * - The spares enter the base revision by changing its placement and clock-tree scripts and every level's settings after netlist freeze. The base's placement, scan chains and clock tree then differ from release 1.1 (new clock sinks: 12 in each bank, 56 in the tag partition and 52 in the top), and changes a and b are rebuilt on a new base. The requirements freeze the clock tree and keep the frozen design's scripts unchanged, and no document says that the base is frozen again.
      - medium
-     - State in the specification that revision C needs the base frozen again with spares, and sign off the base and revision ECO whole on it before the metal stage.
+     - Done: *Floorplan*, "Spare cells", states that the base was built and signed off again with spares and that the ECO revision was made again on it (runs spare-1 to spare-5, spare-eco-1, ``runs/spare_cells.rst``).
      - A clean ``make signoff`` with SIGNOFF PASS on every configuration, and changes a and b within their cell limits on the new base.
    * - Core reset alone. ``rst_n`` clears the core synchronizer at once, so ``core_rst_n`` falls at any point of a ``clk_axi`` cycle. In the routed top it reaches ``write_ready``'s D about 717 ps after the synchronizer and ``busy``'s D about 868 ps after it (late arrivals at SS). When it falls within the 150 ps between the two, before the edge that would take a waiting write, it leaves ``write_ready`` low and ``busy`` set (``llc_axi_slave.sv``, ready and busy updates). No response follows, ``busy`` never clears, and the slave takes no access after the core reset until ``rst_axi_n``. Reads hang in the same way through ``axi_arready``.
      - medium
-     - Register ``core_rst_n`` once on ``clk_axi``, without an asynchronous clear, and take ready and ``busy`` from that copy, so the slave closes one ``clk_axi`` edge later than *Clocks and resets* now states.
+     - Open. The hazard is in the base RTL of every revision, which is frozen, so it is not fixed in release 1.2. The proposed fix for a later revision is to register ``core_rst_n`` once on ``clk_axi``, without an asynchronous clear, and take ready and ``busy`` from that copy, so that the slave closes one ``clk_axi`` edge later than *Clocks and resets* now states.
      - An assertion in the slave that ``busy`` implies a ready, a response or an accepted access. A formal run of the slave in which each of the three flops may see the core reset one ``clk_axi`` edge later than the others, seen to fail on the present RTL.
    * - Setup of change c at SS. The load select of the 42 address flops, now driven by ``event_ue`` and the core reset beside them, moves onto the clear term, launched on ``clk_axi`` at the east end and along the north band and timed to the next ``clk`` edge. In the routed top with spares, ``write_now`` and the decoded upper address bits reach the register block at 1,000 to 1,140 ps, and the select root (an AND2 at 176.9, 60.5 um) must switch by about 1,200 ps, because the root and its tree take 382 ps to the D pins (required 1,584 ps). The last AND level, ``error_keep`` and the select need three gates of x1 regular-Vt spares, for an estimated slack of about -20 ps at best and about -100 ps with the late terms not last.
      - medium
@@ -265,12 +265,12 @@ worked through without finding a fault, and its third column gives the reason.
      - The revision C top's setup slack in sign-off (mode ``func``, SS).
    * - *Error log* keeps a line counted on the clearing write's edge because software "cannot have seen" it. A line counted one ``clk`` edge earlier, while VALID is clear, is logged and then cleared by the same write, as the section itself states, and so is any line logged between software's read of VALID = 0 and its clear. The stated reason does not hold for those lines.
      - low
-     - State that software clears VALID after reading it as 1, and that a clear while VALID is clear can drop a line logged after that read, which UE_COUNT shows.
+     - Fixed: *Error log* tells you to clear VALID only after reading it as 1, and says that a clear written while VALID is clear can drop a line logged after the read, which UE_COUNT shows.
      - Bench case of revision C: a line on the middle edge of a clearing write, with VALID clear and with VALID set.
    * - No bench checks revision C. The bench of revision ECO fails on it in the ``ecc`` run alone, on every read of the error log after the first uncorrectable line (run metal-3).
      - high
-     - A bench patch of revision C with the first-line log in the model and cases for a clear with strobe 3 and bit 31, with bit 31 at 0, without strobe 3, to ERR_ADDR_LO and with ENABLE clear, a line on the clear's edge and on the edge before it, a core reset in each ``clk`` cycle of the write's ``clk_axi`` cycle, ``rst_axi_n`` with ready high and on the edge before, and an access in the first cycle after each reset.
-     - Every run of the bench on revision C, each new check seen to fail on the RTL of revision ECO.
+     - Partly fixed: ``eco/bench_metal.patch`` gives the model revision C and adds cases for two lines, a clear then more lines, a write of 0, a write with strobe 3 low and a write to ERR_ADDR_LO, and a clearing write swept from 6 cycles before to 8 after the edge that counts a line. Open: no case resets the core or AXI4-Lite during a clearing write, and none writes the clear with ENABLE clear.
+     - ``make metal-cross``: the matched pairs pass and both mixed pairs fail on each case (run metal-bench-1); sign-off's bench, coverage and mutants on revision C (run metal-signoff-1).
    * - Spares removed or resized by repair in the partitions.
      - none
      - Both routed partitions hold every spare with its planned master (bank 192, tag partition 476), and the final-layout check passes on the bank's placed and routed layouts.

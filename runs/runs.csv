@@ -216,3 +216,13 @@ ci-3,all,ci,.ci/run on a fresh clone of 8a2ce20 with an empty HOME (23 passed; 1
 metal-1,llc_slice_metal,synth and cones,eco/metal.patch (11a4e5c) on c2675d6 with clean-4's views: 20571 cells; 43 changed registers; cones.py patch of 1385 gates against clean-4's ECO top,not run,not run,not run,not run,not run,not run,not run,not run,metal_rtl.rst
 metal-2,llc_slice_metal,cones,metal-1 netlist against the ECO top's synthesized netlist alone: 43 changed registers; patch of 103 gates,not run,not run,not run,not run,not run,not run,not run,not run,metal_rtl.rst
 metal-3,llc_slice_metal,signoff lock design bench size,metal-1 sources with the bench of revision ECO (bench fails ecc on the error log alone),not run,not run,not run,not run,not run,not run,not run,not run,metal_rtl.rst
+spare-1,llc_bank,final,working tree on c2675d6 with 192 spares (one spare flop resized to SDFHx2),7.9,0.0,8.2,not kept,not kept,not kept,17915.9,not kept,spare_cells.rst
+spare-top-1,llc_slice,final,clusters axi scheduler hub all in the hub (hold at FF on mesh_fill_data[117]),86.7,0.0,1.0,not kept,not kept,not kept,122276.0,not kept,spare_cells.rst
+spare-top-2,llc_slice,final,registers and slave clusters; route hold margin 15 ps (52 spare buffers swept),83.1,0.0,9.3,not kept,not kept,not kept,122276.0,not kept,spare_cells.rst
+spare-top-3,llc_slice,final,53c8218 (sweep leaves spares),97.7,0.0,6.3,not kept,not kept,not kept,122276.0,not kept,spare_cells.rst
+spare-4,llc_slice,final,9a1bb70 (tie nets renamed; spare flops on their registers' clock; one slave spare flop upsized),130.3,0.0,7.9,not kept,not kept,not kept,122276.0,not kept,spare_cells.rst
+spare-5,llc_bank,final,ada2fcf,14.5,0.0,9.0,not kept,not kept,1963.4,17915.9,48.2,spare_cells.rst
+spare-5,llc_tag,final,ada2fcf,65.7,0.0,10.7,not kept,not kept,5572.3,15049.4,46.6,spare_cells.rst
+spare-5,llc_slice,final,ada2fcf,100.1,0.0,7.1,not kept,not kept,5578.0,122276.0,75.5,spare_cells.rst
+spare-eco-1,llc_tag_eco,eco,make eco on spare-5 (103 added; 9 removed; 0 resized or moved),55.6,0.0,10.9,not kept,not kept,5580.3,15049.4,46.7,spare_cells.rst
+spare-eco-1,llc_slice_eco,eco,make eco on spare-5 (100 added; 4 removed; 0 resized or moved),21.7,0.0,10.3,not kept,not kept,5589.7,122276.0,75.5,spare_cells.rst
