@@ -141,7 +141,7 @@ proc chain_head {block chain} {
   }
   if {[llength $loads] == 1} {
     set inst [[lindex $loads 0] getInst]
-    if {[is_repeater $inst] && [[$inst getMaster] getName] eq $::env(PORT_BUFFER)} {
+    if {[is_repeater $inst] && [string match BUF* [[$inst getMaster] getName]]} {
       return [[output_iterm $inst] getNet]
     }
   }
@@ -149,14 +149,15 @@ proc chain_head {block chain} {
 }
 
 # Find the end of each chain
-# The scan output's port buffer is kept and fed from the new last flop. Without one, the port itself moves.
+# The scan output's port buffer is kept and fed from the new last flop. Without one, the port itself moves. Repair
+# may have resized a port buffer, so any buffer that drives the port alone counts.
 proc chain_tail {block chain} {
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set net [$bterm getNet]
   if {$net ne "NULL"} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal] && [is_repeater [$iterm getInst]] &&
-          [[[$iterm getInst] getMaster] getName] eq $::env(PORT_BUFFER) && [llength [$net getITerms]] == 1} {
+          [string match BUF* [[[$iterm getInst] getMaster] getName]] && [llength [$net getITerms]] == 1} {
         return [input_iterm [$iterm getInst]]
       }
     }
