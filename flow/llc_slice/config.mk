@@ -15,14 +15,14 @@ llc_slice_floorplan := CHANNEL=10 TAG_CHANNEL=12 MAX_CHANNEL=12 KEEPOUT=2 BAND=1
   OUTLINE_LATTICE=1.728 OUTLINE_LATTICE_Y=4.32 DIE_WIDTH=808.704 DIE_HEIGHT=151.2
 
 # Spare cells
-# Twenty-six groups, about 1.5% of the cells. The registers block sits in the hub beside bank 0, next to the event
-# sources that it counts, and gets its own cluster. The AXI4-Lite slave's handshake flops are at the east end, by
-# the AXI pins, and its data flops along the north band, so the slave's cluster follows the handshake. The
-# scheduler and the hub's port registers and return path get the others. A third of the top's cells are flops, so
-# each group has two.
-llc_slice_spares := SPARE_FLAVOUR=R SPARE_CLUSTERS="registers:8:u_registers.* \
-  axi:4:u_axi.*_seen*+u_axi.busy*+u_axi.prefer_read*+u_axi.write_ready*+u_axi.axi_bvalid*+u_axi.axi_arready* \
-  scheduler:8:u_scheduler.* hub:6:u_request.*+u_miss.*+u_return.*" \
+# Twenty-seven groups, about 1.5% of the cells. The registers block sits in the hub beside bank 0, next to the event
+# sources that it counts, and gets its own cluster. The AXI4-Lite slave's flops lie along the north band, its
+# access registers in the middle and its read-data registers at the west end above the hub, where the register
+# path turns down to the registers block. A cluster at each keeps a change of the register path within a few
+# hundred microns of a spare. The scheduler and the hub's port registers and return path get the others. A third
+# of the top's cells are flops, so each group has two.
+llc_slice_spares := SPARE_FLAVOUR=R SPARE_CLUSTERS="registers:8:u_registers.* axi:4:u_axi.* band:3:u_axi.axi_rdata* \
+  scheduler:7:u_scheduler.* hub:5:u_request.*+u_miss.*+u_return.*" \
   SPARE_MIX="NAND2x1:2 NOR2x1:2 INVx2:2 AOI21x1:1 OAI21x1:1 AOI22x1:1 OAI22x1:1 XOR2x1:1 BUFx2:1 BUFx4:1 TIEHIx1:1 \
   TIELOx1:1 SDFHx1:2"
 
