@@ -21,3 +21,6 @@ bench-4state:
 	tools/bench_poppy.sh
 
 .PHONY: bench-4state
+
+# Mapping of a metal change's cone onto spare cells
+SPARE_MAP = $(SYNTH_TOOL) tools/spare_map.tcl

@@ -1,0 +1,31 @@
+# Spare cell mapping
+
+set top $::env(CONE_TOP)
+puts "spare map: $top from [file tail $::env(CONE_FILE)]"
+
+# Read the spare cells' library
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+
+# Bar every cell but the spare masters
+set handle [open $::env(SPARE_MASTERS_FILE)]
+set spare_masters [split [string trim [read $handle]] "\n"]
+close $handle
+set_dont_use [get_lib_cells *]
+unset_dont_use $spare_masters
+
+# Free one buffer, which the mapper needs in its library
+# A cone without a buffer-sized load uses none. Should the mapping use it where the layout has no such spare, the
+# spare assignment stops.
+unset_dont_use $::env(MAP_BUFFER)
+puts "spare map: [llength $spare_masters] spare masters and $::env(MAP_BUFFER), every other cell barred"
+
+# Map the cone for the fewest cells
+# The cone has no clock, so the build aims at area, which is the count of spares used here.
+read_rtl -top $top $::env(CONE_FILE)
+synthesize -effort high -goal area
+
+# Write the mapped cone
+write_netlist $::env(OUT_FILE)
+report_cell_usage > [file rootname $::env(OUT_FILE)]_cells.txt
