@@ -1,0 +1,69 @@
+# Metal stage routing
+
+set level $::env(LEVEL)
+set results $::env(RESULTS)
+set reports $results/reports
+file mkdir $reports
+
+# Read the layout with every untouched net held as special wiring
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $results/metal_held.def
+set block [ord::get_db_block]
+set open_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    incr open_nets
+  }
+}
+puts "metal: $open_nets nets to route, the rest held"
+
+# Route the touched nets on the level's layers
+# The nets that the spare repeaters drive across the top keep to its upper layers, whose wires have the least
+# resistance.
+set_routing_layers -signal $::env(METAL_SIGNAL_LAYERS)
+source $results/metal_patch.tcl
+if {[llength $metal_long_nets]} {
+  set_net_routing -layers $::env(METAL_LONG_LAYERS) [get_nets $metal_long_nets]
+  puts "metal: [llength $metal_long_nets] long nets on $::env(METAL_LONG_LAYERS)"
+}
+foreach {layer share} $::env(ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $share
+}
+global_route -congestion_report_file $reports/metal_congestion.rpt -verbose
+
+# Route in detail without timing
+# Antennas are cured by metal alone, since a diode or repeater would be a new cell.
+detailed_route -no_timing -bridge_antennas -output_drc $reports/metal_route_drc.rpt -droute_end_iter 64 -verbose 1
+write_def $results/metal_routed.def
+
+# Count what the router left on the routed nets
+# A violation between held nets and cells alone is left out here: the held nets are special wiring in this session,
+# which the router checks against the partitions' pins otherwise than the same nets as signal wiring. The final
+# layout is checked whole after the splice.
+set violations 0
+set held_only 0
+if {[file exists $reports/metal_route_drc.rpt]} {
+  set handle [open $reports/metal_route_drc.rpt]
+  set text [read $handle]
+  close $handle
+  foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    set routed 0
+    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        set routed 1
+      }
+    }
+    if {$routed} {
+      incr violations
+    } else {
+      incr held_only
+    }
+  }
+}
+puts "metal: $violations violations on the routed nets, $held_only between held nets and cells alone"
+if {$violations > 0} {
+  error "metal: the router left $violations violations on the routed nets"
+}
