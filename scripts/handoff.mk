@@ -2,19 +2,28 @@
 
 # Revisions and their layouts
 # A revision names the results folder of each level, which must hold that level's final outputs. The ECO
-# revision keeps the base banks and takes the ECO layouts of the tag partition and the top.
-HANDOFF_REVISIONS ?= base eco
+# revision keeps the base banks and takes the ECO layouts of the tag partition and the top. Revision C keeps the ECO
+# revision's partitions and takes the metal layout of the top.
+HANDOFF_REVISIONS ?= base eco metal
 HANDOFF_DIR := $(BUILD)/handoff
 $(foreach level,$(LEVELS),$(eval handoff_source_base_$(level) ?= $(BUILD)/$(level)))
 handoff_source_eco_llc_bank ?= $(BUILD)/llc_bank
 handoff_source_eco_llc_tag ?= $(BUILD)/llc_tag_eco
 handoff_source_eco_llc_slice ?= $(BUILD)/llc_slice_eco
+handoff_source_metal_llc_bank ?= $(BUILD)/llc_bank
+handoff_source_metal_llc_tag ?= $(BUILD)/llc_tag_eco
+handoff_source_metal_llc_slice ?= $(BUILD)/llc_slice_metal
 
 # Sources of a revision's ECO stages
 # The ECO revision's hand-off carries the patches and the scripts that build it from the base layouts.
 HANDOFF_ECO_SOURCES := $(ECO_PATCHES) $(wildcard flow/eco/*.py flow/eco/*.tcl) scripts/eco.mk scripts/eco_sources.mk \
   $(wildcard signoff/*_eco.toml)
 handoff_sources_eco = $(addprefix $(HANDOFF_DIR)/eco/sources/,$(HANDOFF_ECO_SOURCES))
+
+# Revision C's hand-off carries its patch and the scripts that wire it on the ECO revision's routed top.
+HANDOFF_METAL_SOURCES := $(ECO_PATCHES) eco/metal.patch $(wildcard flow/eco/*.py flow/eco/*.tcl) tools/spare_map.tcl \
+  scripts/eco.mk scripts/eco_sources.mk scripts/metal.mk signoff/llc_slice_metal.toml
+handoff_sources_metal = $(addprefix $(HANDOFF_DIR)/metal/sources/,$(HANDOFF_METAL_SOURCES))
 
 # Paths of one revision and level
 # $(1) revision, $(2) level
@@ -108,6 +117,9 @@ endef
 
 # Copy the ECO sources
 $(HANDOFF_DIR)/eco/sources/%: %
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_DIR)/metal/sources/%: %
 	@mkdir -p $(@D)
 	cp $< $@
 

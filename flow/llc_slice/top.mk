@@ -123,11 +123,14 @@ ci:
 # The partitions are built to GDS first and the top on their routed views. Each level then gets a whole sign-off
 # run, one at a time, and the own scripts follow. Every step runs however the others end, and the target fails at the
 # end if one did. Stamps keep a stage whose inputs are unchanged. The ECO revision is built on the base routed
-# layouts and signed off the same way; SIGNOFF_REVISIONS=base leaves it out.
-SIGNOFF_REVISIONS ?= base eco
-SIGNOFF_ECO_STEPS = $(if $(filter eco,$(SIGNOFF_REVISIONS)),eco $(addprefix signoff-,$(addsuffix _eco,$(ECO_LEVELS))))
+# layouts and signed off the same way, and revision C on the ECO revision's routed top; SIGNOFF_REVISIONS=base
+# leaves both out.
+SIGNOFF_REVISIONS ?= base eco metal
+SIGNOFF_ECO_STEPS = $(if $(filter eco,$(SIGNOFF_REVISIONS)),eco $(addprefix signoff-,$(addsuffix _eco,$(ECO_LEVELS)))) \
+  $(if $(filter metal,$(SIGNOFF_REVISIONS)),metal signoff-llc_slice_metal)
 SIGNOFF_SCRIPTS ?= gatesim flat-timing flat-timing-fails final-check supply-check \
-  $(if $(filter eco,$(SIGNOFF_REVISIONS)),eco-scan-shift eco-final-check) macro-place-check-fails
+  $(if $(filter eco,$(SIGNOFF_REVISIONS)),eco-scan-shift eco-final-check) \
+  $(if $(filter metal,$(SIGNOFF_REVISIONS)),metal-scan-shift final-check-llc_slice_metal) macro-place-check-fails
 
 # Options of each sign-off run
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run, after a change that moves the recorded figures, and
