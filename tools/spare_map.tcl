@@ -21,10 +21,16 @@ unset_dont_use $spare_masters
 unset_dont_use $::env(MAP_BUFFER)
 puts "spare map: [llength $spare_masters] spare masters and $::env(MAP_BUFFER), every other cell barred"
 
-# Map the cone for the fewest cells
-# The cone has no clock, so the build aims at area, which is the count of spares used here.
+# Map the cone
+# Without constraints the build aims at area, which is the count of spares used here. Constraints that time late
+# inputs make it aim at speed, so that those inputs are read near the outputs.
 read_rtl -top $top $::env(CONE_FILE)
-synthesize -effort high -goal area
+if {[info exists ::env(CONE_SDC)] && [file size $::env(CONE_SDC)] > 0} {
+  read_sdc -read_dir [file dirname $::env(CONE_SDC)] $::env(CONE_SDC)
+  synthesize -effort high -goal speed
+} else {
+  synthesize -effort high -goal area
+}
 
 # Write the mapped cone
 write_netlist $::env(OUT_FILE)
