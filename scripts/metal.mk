@@ -64,7 +64,7 @@ metal_map_env = SPARE_MASTERS_FILE=$(METAL_DIR)/cone/spare_masters.txt LIB_FILES
   MAP_BUFFER=$(METAL_MAP_BUFFER)
 $(METAL_DIR)/cone/cone_mapped.v: $(METAL_DIR)/cone/cone.v tools/spare_map.tcl
 	$(call run_step,llc_slice_metal,spare_map,env $(metal_map_env) CONE_FILE=$< CONE_TOP=metal_cone OUT_FILE=$@ \
-	  $(SPARE_MAP))
+	  CONE_SDC=$(@D)/cone.sdc $(SPARE_MAP))
 	@if test -s $(@D)/far.v; then \
 	  echo "llc_slice_metal: spare_map_far"; \
 	  env $(metal_map_env) CONE_FILE=$(@D)/far.v CONE_TOP=metal_far OUT_FILE=$(@D)/far_mapped.v $(SPARE_MAP) \

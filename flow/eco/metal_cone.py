@@ -374,7 +374,12 @@ def main():
     parser.add_argument("--least-ones", type=int, default=16)
     parser.add_argument("--fanout-limit", type=int, default=4000)
     parser.add_argument("--most-leaves", type=int, default=24)
-    parser.add_argument("--near", type=float, default=150.0, help="um from the changed registers of a near layout net")
+    parser.add_argument("--near", type=float, default=300.0, help="um from the changed registers of a near layout net")
+    parser.add_argument("--period", type=float, default=1250.0, help="ps, the clock period that the cone is timed at")
+    parser.add_argument("--far-delay", type=float, default=500.0, help="ps, the arrival of a far term at the cone")
+    parser.add_argument("--breakable-behind", type=int, default=16,
+                        help="most unchanged endpoints behind a site for it to break some of them")
+    parser.add_argument("--most-broken", type=int, default=4, help="most unchanged endpoints that one site may break")
     args = parser.parse_args()
     started = time.time()
     os.makedirs(args.out, exist_ok=True)
@@ -498,24 +503,28 @@ def main():
     # A net site gets a new driver, and a pin site is moved from its net to a new one.
     work = Work(layout)
     sites = []
-    seen = set()
-    stack = [layout_points[p] for p in changed]
-    for point in sorted(changed):
-        sites.append(("pin", point[0], point[1]))
-    while stack:
-        net = stack.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        gate = comb_driver(layout, cells, net)
-        if gate is None:
-            continue
-        sites.append(("net", net))
-        master, pins = layout.instances[gate]
-        for pin, source in sorted(pins.items()):
-            if not cones.output_pin(cells, master, pin):
-                sites.append(("pin", gate, pin))
-                stack.append(source)
+    site_nets = set()
+
+    def add_sites(points):
+        stack = [layout_points[p] for p in points]
+        for point in sorted(points):
+            sites.append(("pin", point[0], point[1]))
+        while stack:
+            net = stack.pop()
+            if net in site_nets:
+                continue
+            site_nets.add(net)
+            gate = comb_driver(layout, cells, net)
+            if gate is None:
+                continue
+            sites.append(("net", net))
+            master, pins = layout.instances[gate]
+            for pin, source in sorted(pins.items()):
+                if not cones.output_pin(cells, master, pin):
+                    sites.append(("pin", gate, pin))
+                    stack.append(source)
+
+    add_sites(changed)
     say(f"{len(sites)} sites in front of the changed endpoints")
 
     def reached_points(nets):
@@ -540,6 +549,7 @@ def main():
     # with the fewest gates that are not built yet is taken, and the search repeats on the patched values.
     values = dict(layout_values)
     remaining = set(changed)
+    refixed = set()
     fixed_nets = set()
     affected = set()
     built = set()
@@ -570,10 +580,15 @@ def main():
                 behind = reached_points(set(zero))
                 if not behind & remaining:
                     continue
+                # An endpoint that must keep its value may still be broken by a site that fixes many more, if few
+                # endpoints lie behind it; it then joins the changed endpoints and gets a patch of its own, as the
+                # increment of a counter that shares a select with the changed registers does.
                 care = 0
                 fixed_need = 0
                 valid = True
                 terms = []
+                kept = []
+                few = sum(1 for point in behind if point not in remaining) <= args.breakable_behind
                 for point in behind:
                     net = point_net(point)
                     target = new_values[new_points[point]] if point in new_points else values.get(net, 0)
@@ -584,7 +599,13 @@ def main():
                         if not need & ~sensitive & mask:
                             terms.append((point, sensitive, need))
                         continue
-                    if need & ~sensitive & mask or (fixed_need ^ need) & care & sensitive:
+                    if need & ~sensitive & mask:
+                        valid = False
+                        break
+                    if few and point in new_points:
+                        kept.append((point, sensitive, need))
+                        continue
+                    if (fixed_need ^ need) & care & sensitive:
                         valid = False
                         break
                     fixed_need = (fixed_need & ~sensitive) | (need & sensitive)
@@ -598,13 +619,14 @@ def main():
                         if (word ^ fixed_need) & care:
                             continue
                         fixed = sorted(p for p, sensitive, need in terms if not (word ^ need) & sensitive)
-                        if not fixed:
+                        broken = sorted(p for p, sensitive, need in kept if (word ^ need) & sensitive)
+                        if len(fixed) <= len(broken) or len(broken) > args.most_broken:
                             continue
                         gates, _ = new_cone([y], excluded)
                         cost = len(set(gates) - built)
-                        score = (len(fixed), -cost, site[0] == "net", len(behind))
+                        score = (len(fixed) - len(broken), -cost, site[0] == "net", len(behind))
                         if best is None or score > best[0]:
-                            best = (score, site, y, inverted, fixed, word, gates)
+                            best = (score, site, y, inverted, fixed, word, gates, broken)
             finally:
                 if site[0] == "pin":
                     work.move_pin(site[1], site[2], old)
@@ -612,7 +634,7 @@ def main():
             for point in sorted(remaining)[:10]:
                 say(f"no site fixes {point[0]}/{point[1]}")
             sys.exit(f"metal_cone: {len(remaining)} changed endpoints have no patch")
-        score, site, y, inverted, fixed, word, gates = best
+        score, site, y, inverted, fixed, word, gates, broken = best
         key = (y, inverted)
         if site[0] == "net" and key not in carriers:
             # The new logic drives the site's net, whose old driver is cut off
@@ -642,9 +664,16 @@ def main():
         affected |= set(update)
         built |= set(gates)
         remaining -= set(fixed)
+        remaining |= set(broken)
+        refixed |= set(broken)
+        if broken:
+            # Search the broken endpoints' own logic too
+            add_sites(broken)
+            more, _ = new_cone([new_points[p] for p in broken], set())
+            candidates_new = sorted(set(candidates_new) | {net for gate in more for _, net in output_nets(new, cells, gate)})
         chosen.append((site, y, inverted, fixed, target))
         say(f"{site[0]} site {' '.join(site[1:])} takes {'!' if inverted else ''}{y} on {target}: "
-            f"{len(fixed)} endpoints fixed, {-score[1]} gates more, {len(remaining)} left")
+            f"{len(fixed)} endpoints fixed, {len(broken)} broken, {-score[1]} gates more, {len(remaining)} left")
 
     # The layout nets behind the patches change, so the new logic may not read them
     keys = sorted(carriers, key=lambda k: carriers[k])
@@ -672,9 +701,37 @@ def main():
     # is built from the layout nets near the changed registers that give part of it (a buffered copy of one input,
     # or a decode of a few), and the inputs that have no such net near are combined where they are.
     near = args.near * 1000
-    near_nets = [net for net, source in layout.driver.items()
-                 if source[0] != "port" and source[0] in positions and length(positions[source[0]], centre) <= near
-                 and net not in affected]
+    clusters = defaultdict(list)
+    for name, place in positions.items():
+        match = re.fullmatch(r"spare_([a-z]+)_\d+", name)
+        if match:
+            clusters[match.group(1)].append(place)
+    cluster_centre = {c: (sum(p[0] for p in ps) / len(ps), sum(p[1] for p in ps) / len(ps)) for c, ps in clusters.items()}
+    if not cluster_centre:
+        sys.exit("metal_cone: the layout has no spare cells")
+    home = min(cluster_centre, key=lambda c: length(cluster_centre[c], centre))
+
+    def closure(keys_list):
+        """Layout nets computed from the given registers and ports alone"""
+        inside = set()
+        for key in keys_list:
+            if key[0] == "port":
+                inside.add(key[1])
+            elif key[1] in layout.instances:
+                master, pins = layout.instances[key[1]]
+                inside.update(n for p, n in pins.items() if cones.output_pin(cells, master, p))
+        front = list(inside)
+        while front:
+            net = front.pop()
+            for name, _ in layout.loads.get(net, []):
+                if name not in layout.instances or not is_logic(cells, layout.instances[name][0]):
+                    continue
+                if all(n in inside or n in cones.CONSTANTS for n in input_nets(layout, cells, name)):
+                    for _, out in output_nets(layout, cells, name):
+                        if out not in inside:
+                            inside.add(out)
+                            front.append(out)
+        return inside - affected
 
     def enumeration(keys_list):
         size = 1 << len(keys_list)
@@ -759,51 +816,59 @@ def main():
 
     gates, cuts, cube_nets = cut_cone([y for y, _ in keys])
 
-    # Cover each AND term with near layout nets that are parts of it
+    # Cover each AND term with layout nets that are parts of it
+    # Parts with a pin near the changed registers are read there, the largest first. The inputs left are covered
+    # by parts anywhere, and the parts that lie nearest one other spare cluster are combined there, so that one long
+    # wire crosses the top for them.
     far_groups = []
     cube_terms = {}
     for net, (literals, inverted, keys_list) in sorted(cube_nets.items()):
         words, mask_all = enumeration(keys_list)
         leaf = leaf_function(words, mask_all)
-        key_set = set(keys_list)
         parts = []
-        for candidate in near_nets:
-            found = support(layout, cells, candidate)
-            if not found or not found <= key_set:
-                continue
+        for candidate in sorted(closure(keys_list)):
             word = cone_words(layout, cells, candidate, leaf, mask_all, {})
             for complement in (False, True):
                 part = cube_literals(word ^ (mask_all if complement else 0), words, mask_all)
                 if part and all(literals.get(k) == v for k, v in part.items()):
                     parts.append((candidate, complement, part))
-        uncovered = set(literals)
-        chosen_parts = []
-        while uncovered:
-            best = max(parts, key=lambda item: (len(set(item[2]) & uncovered), -distance(item[0]), item[1] is False),
-                       default=None)
-            if best is None or not set(best[2]) & uncovered:
-                break
-            chosen_parts.append(best)
-            uncovered -= set(best[2])
-        far = sorted(uncovered)
-        group = None
-        if far:
-            # Read each far input at its register and combine them in the cluster nearest those registers
-            inputs = []
-            for key in far:
-                if key[0] == "port":
-                    inputs.append((key[1], literals[key] == 0, key[1]))
-                    continue
-                register = key[1]
-                master, pins = layout.instances[register]
-                pin, flop_net = [(p, n) for p, n in sorted(pins.items()) if cones.output_pin(cells, master, p)][0]
-                complement = pin.startswith("QN") != (literals[key] == 0)
-                inputs.append((flop_net, complement, register))
+
+        def cover(uncovered, allowed):
+            chosen_parts = []
+            while uncovered:
+                best = max((item for item in parts if allowed(item[0])),
+                           key=lambda item: (len(set(item[2]) & uncovered), -distance(item[0]), not item[1]),
+                           default=None)
+                if best is None or not set(best[2]) & uncovered:
+                    break
+                chosen_parts.append(best)
+                uncovered = uncovered - set(best[2])
+            return chosen_parts, uncovered
+
+        near_parts, uncovered = cover(set(literals), lambda n: distance(n) <= near)
+        far_parts, uncovered = cover(uncovered, lambda n: True)
+        if uncovered:
+            sys.exit(f"metal_cone: inputs {sorted(uncovered)[:3]} of AND term {net} are on no layout net")
+        groups = defaultdict(list)
+        for item in far_parts:
+            source = layout.driver.get(item[0])
+            place = positions.get(source[0]) if source and source[0] != "port" else None
+            cluster = min(cluster_centre, key=lambda c: distance(item[0], cluster_centre[c])) if place is None else \
+                min(cluster_centre, key=lambda c: length(cluster_centre[c], place))
+            groups[cluster].append(item)
+        factors = [(n, c) for n, c, _ in near_parts]
+        group_names = []
+        for cluster, items in sorted(groups.items()):
+            if len(items) == 1 or cluster == home:
+                factors += [(n, c) for n, c, _ in items]
+                continue
             group = f"far_{len(far_groups)}"
-            far_groups.append((group, inputs))
-        cube_terms[net] = (inverted, [(n, c) for n, c, _ in chosen_parts], group)
-        say(f"AND term {net} of {len(literals)} inputs: {len(chosen_parts)} near layout nets give "
-            f"{len(literals) - len(far)}, {len(far)} are combined at their registers")
+            far_groups.append((group, cluster, [(n, c) for n, c, _ in items]))
+            group_names.append(group)
+        cube_terms[net] = (inverted, factors, group_names)
+        say(f"AND term {net} of {len(literals)} inputs: {len(near_parts)} near layout nets give "
+            f"{sum(len(p) for _, _, p in near_parts)}, {len(far_parts)} far ones the rest, in "
+            f"{len(group_names)} far terms")
 
     # Read each cut from the layout net with a pin nearest the changed registers
     taps = {net: min(equals, key=lambda item: (distance(item[0]), item[1], item[0])) for net, equals in cuts.items()}
@@ -843,14 +908,13 @@ def main():
                 names[net] = f"node_{len(wires)}"
                 wires.append(net)
     term_lines = []
-    for net, (inverted, parts, group) in sorted(cube_terms.items()):
+    for net, (inverted, parts, groups) in sorted(cube_terms.items()):
         if net not in names:
             names[net] = f"node_{len(wires)}"
             wires.append(net)
         factors = [("~" if complement else "") + input_port(layout_net, ("!" if complement else "") + "part of " + net)
                    for layout_net, complement in parts]
-        if group:
-            factors.append(group)
+        factors += groups
         text = " & ".join(factors) if factors else "1'b1"
         term_lines.append(f"  assign {names[net]} = {'~' if inverted else ''}({text});")
     ports_out = {}
@@ -861,7 +925,7 @@ def main():
                                        "endpoints": [f"{p[0]}/{p[1]}" for p in fixed]}
     lines = ["// Generated by flow/eco/metal_cone.py: the new logic of a metal change, for mapping onto spare cells",
              "module metal_cone ("]
-    lines.append(",\n".join([f"  input {port}" for port in ports_in] + [f"  input {group}" for group, _ in far_groups]
+    lines.append(",\n".join([f"  input {port}" for port in ports_in] + [f"  input {group}" for group, _, _ in far_groups]
                             + [f"  output {port}" for port in ports_out]))
     lines.append(");")
     for net in wires:
@@ -876,17 +940,29 @@ def main():
     with open(os.path.join(args.out, "cone.v"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
+    # Time the far terms as late inputs of the cone
+    # They cross the top on one long wire, so the mapping should read them near the cone's outputs.
+    with open(os.path.join(args.out, "cone.sdc"), "w") as handle:
+        if far_groups:
+            handle.write("# Generated by flow/eco/metal_cone.py: far terms arrive late at the cone\n")
+            handle.write(f"create_clock -name cone -period {args.period}\n")
+            handle.write(f"set_input_delay -clock cone 0 [get_ports tap_*]\n")
+            for group, _, _ in far_groups:
+                handle.write(f"set_input_delay -clock cone {args.far_delay} [get_ports {group}]\n")
+            handle.write("set_output_delay -clock cone 0 [get_ports patch_*]\n")
+
     # Write the far inputs' terms as a cone of their own, mapped and placed apart
     far_inputs = {}
-    far_lines = ["// Generated by flow/eco/metal_cone.py: AND terms of far inputs, combined beside their registers",
+    far_lines = ["// Generated by flow/eco/metal_cone.py: AND terms of far inputs, each combined in the spare cluster "
+                 "nearest its inputs",
                  "module metal_far ("]
     ports = []
     terms = []
-    for group, inputs in far_groups:
+    for group, cluster, inputs in far_groups:
         factors = []
-        for layout_net, complement, register in inputs:
+        for layout_net, complement in inputs:
             if layout_net not in far_inputs:
-                far_inputs[layout_net] = {"port": f"far_tap_{len(far_inputs)}", "register": register}
+                far_inputs[layout_net] = {"port": f"far_tap_{len(far_inputs)}", "cluster": cluster}
                 ports.append(f"  input {far_inputs[layout_net]['port']}")
             factors.append(("~" if complement else "") + far_inputs[layout_net]["port"])
         ports.append(f"  output {group}")
@@ -904,10 +980,11 @@ def main():
         "layout": args.layout,
         "new": args.new,
         "changed": [f"{p[0]}/{p[1]}" for p in sorted(changed)],
+        "refixed": [f"{p[0]}/{p[1]}" for p in sorted(refixed)],
         "inputs": ports_in,
         "outputs": ports_out,
-        "far_inputs": {far_inputs[n]["port"]: {"layout": n, "register": far_inputs[n]["register"]} for n in far_inputs},
-        "far_groups": [group for group, _ in far_groups],
+        "far_inputs": {far_inputs[n]["port"]: {"layout": n, "cluster": far_inputs[n]["cluster"]} for n in far_inputs},
+        "far_groups": {group: cluster for group, cluster, _ in far_groups},
         "driver_cuts": [list(item) for item in driver_cuts],
         "pin_moves": [list(item) for item in pin_moves],
         "gates": len(gates),
@@ -923,15 +1000,18 @@ def main():
         handle.write("# endpoints whose next state changes\n")
         for point in sorted(changed):
             handle.write(f"changed {point[0]} {point[1]}\n")
+        handle.write("# endpoints that a patch broke and another one fixed again\n")
+        for point in sorted(refixed):
+            handle.write(f"refixed {point[0]} {point[1]}\n")
         handle.write("# patches: site, new net that it takes, net that carries it, endpoints fixed\n")
         for site, y, inverted, points, target in chosen:
             handle.write(f"patch {site[0]} {'/'.join(site[1:])} {'!' if inverted else ''}{y} {target} {len(points)}\n")
         handle.write("# inputs: layout net, new nets that it gives (! for the complement)\n")
         for port, entry in ports_in.items():
             handle.write(f"input {port} {entry['layout']} {' '.join(entry['new'])}\n")
-        handle.write("# far inputs: port, layout net, register\n")
+        handle.write("# far inputs: port, layout net, spare cluster that combines it\n")
         for net, entry in far_inputs.items():
-            handle.write(f"far {entry['port']} {net} {entry['register']}\n")
+            handle.write(f"far {entry['port']} {net} {entry['cluster']}\n")
         handle.write("# gates of the new netlist in the cone\n")
         for gate in gates:
             handle.write(f"gate {gate} {new.instances[gate][0]}\n")

@@ -125,13 +125,29 @@ def main():
     ranked = sorted(clusters, key=lambda cluster: length(cluster_centre[cluster], centre))
     say(f"{len(spares)} spares in {len(clusters)} clusters, {sum(s['free'] for s in spares.values())} free; "
         f"nearest the changed registers: {ranked[0]}")
-    far_places = [positions[entry["register"]] for entry in cone["far_inputs"].values()
-                  if entry["register"] in positions]
-    ranking = {"cone": ranked}
-    if far_places:
-        far_centre = (sum(p[0] for p in far_places) / len(far_places), sum(p[1] for p in far_places) / len(far_places))
-        ranking["far"] = sorted(clusters, key=lambda cluster: length(cluster_centre[cluster], far_centre))
-        say(f"nearest the far inputs' registers: {ranking['far'][0]}")
+    # Rank the clusters for each gate: the changed registers' nearest first, or for a far term's gate the cluster
+    # that the cone named for its term
+    ranking = {name: ranked for name in gates if name.startswith("cone/")}
+    feeds = defaultdict(set)
+    for group in cone["far_groups"]:
+        stack = [f"metal_{group}"]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            for name, (master, pins) in gates.items():
+                if name.startswith("far/") and name not in seen and any(
+                        n == net and cones.output_pin(cells, master, p) for p, n in pins.items()):
+                    seen.add(name)
+                    feeds[name].add(group)
+                    stack.extend(n for p, n in pins.items() if not cones.output_pin(cells, master, p))
+    for name in gates:
+        if name.startswith("far/"):
+            if not feeds[name]:
+                sys.exit(f"metal_spares: far gate {name} feeds no far term")
+            cluster = cone["far_groups"][sorted(feeds[name])[0]]
+            ranking[name] = [cluster] + [c for c in ranked if c != cluster]
+            if len({cone["far_groups"][g] for g in feeds[name]}) > 1:
+                say(f"far gate {name} feeds terms of several clusters; it goes to {cluster}")
 
     # Place each gate where its layout nets are
     # A layout net counts by the pins of its cells, a gate that sees only other gates by theirs, over a few passes.
@@ -160,7 +176,7 @@ def main():
             if places:
                 targets[name] = (sum(p[0] for p in places) / len(places), sum(p[1] for p in places) / len(places))
     for name in gates:
-        targets.setdefault(name, cluster_centre[ranking[name.split("/")[0]][0]])
+        targets.setdefault(name, cluster_centre[ranking[name][0]])
 
     # Take for each gate the nearest free spare of its master
     # The nearest cluster is tried first, and the next ones only where it has no such spare left.
@@ -169,7 +185,7 @@ def main():
     for name in sorted(gates, key=lambda n: (gates[n][0], n)):
         master = gates[name][0]
         choice = None
-        order = ranking[name.split("/")[0]]
+        order = ranking[name]
         for cluster in order:
             free = [s for s in clusters[cluster] if spares[s]["free"] and spares[s]["master"] == master
                     and s not in assignment.values()]
@@ -212,9 +228,7 @@ def main():
                 free = [s for s in clusters[cluster] if spares[s]["free"] and spares[s]["master"] == master
                         and s not in taken]
                 if free:
-                    choice = min(free, key=lambda s: (length(spares[s]["place"], place), s))
-                    taken.add(choice)
-                    return choice
+                    return min(free, key=lambda s: (length(spares[s]["place"], place), s))
         return None
 
     for net, indexes in sorted(readers.items()):
@@ -230,16 +244,23 @@ def main():
         pin_place = min((positions[n] for n in names), key=lambda place: length(place, centre_readers))
         if length(pin_place, centre_readers) <= args.repeat_distance * 1000:
             continue
+        # A repeater no nearer the pin than half the way to the readers would only add a stage
         far = f"metal_repeat_{len(repeaters)}"
         chain = []
         buffer = free_spare(args.repeaters, pin_place)
+        first = buffer or free_spare([args.inverter], pin_place)
+        if first is None or 2 * length(spares[first]["place"], pin_place) >= length(pin_place, centre_readers):
+            say(f"{net} is read {length(pin_place, centre_readers) / 1000:.0f} um from its nearest pin, "
+                "with no spare near that pin to repeat it")
+            continue
+        taken.add(first)
         if buffer:
             chain.append((buffer, net, far))
         else:
-            first = free_spare([args.inverter], pin_place)
             second = free_spare([args.inverter], centre_readers)
-            if not first or not second:
-                sys.exit(f"metal_spares: no spare buffer or pair of inverters is left to repeat {net}")
+            if not second:
+                sys.exit(f"metal_spares: no spare inverter is left to repeat {net}")
+            taken.add(second)
             chain.append((first, net, far + "_inverted"))
             chain.append((second, far + "_inverted", far))
         for spare, source_net, target in chain:
@@ -269,7 +290,7 @@ def main():
     edits += [(spare, pin, net) for spare, pin, net, _ in spare_pins]
     patched = metal_cone.patched_copy(layout, cells, edits)
     differ, compared = metal_cone.check_random(new, patched, cells, held, 8, args.bits, "spares")
-    changed = [tuple(text.rsplit("/", 1)) for text in cone["changed"]]
+    changed = [tuple(text.rsplit("/", 1)) for text in cone["changed"] + cone["refixed"]]
     wrong, wide, largest = metal_cone.check_exhaustive(new, patched, cells, changed, held, args.most_leaves)
     say(f"{len(changed) - len(wide)} changed endpoints checked for every value of their leaves (up to {largest}), "
         f"{len(wrong)} differ")
