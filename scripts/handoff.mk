@@ -21,8 +21,9 @@ HANDOFF_ECO_SOURCES := $(ECO_PATCHES) $(wildcard flow/eco/*.py flow/eco/*.tcl) s
 handoff_sources_eco = $(addprefix $(HANDOFF_DIR)/eco/sources/,$(HANDOFF_ECO_SOURCES))
 
 # Revision C's hand-off carries its patch and the scripts that wire it on the ECO revision's routed top.
-HANDOFF_METAL_SOURCES := $(ECO_PATCHES) eco/metal.patch $(wildcard flow/eco/*.py flow/eco/*.tcl) tools/spare_map.tcl \
-  scripts/eco.mk scripts/eco_sources.mk scripts/metal.mk signoff/llc_slice_metal.toml
+HANDOFF_METAL_SOURCES := $(ECO_PATCHES) eco/metal.patch $(wildcard flow/eco/*.py flow/eco/*.tcl flow/metal/*.py) \
+  $(wildcard flow/metal/*.tcl) tools/spare_map.tcl scripts/eco.mk scripts/eco_sources.mk scripts/metal.mk \
+  signoff/llc_slice_metal.toml
 handoff_sources_metal = $(addprefix $(HANDOFF_DIR)/metal/sources/,$(HANDOFF_METAL_SOURCES))
 
 # Paths of one revision and level

@@ -53,9 +53,9 @@ metal_view_env = $(call eco_view_env,llc_slice,$(1)) RESULTS=$(METAL_DIR)
 
 # New logic of the changed registers, cut at nets of the start layout
 $(METAL_DIR)/cone/cone.v: $(METAL_DIR)/synth.v $(METAL_START)/final.v $(METAL_START)/final.def \
-  flow/eco/metal_cone.py flow/eco/cones.py
+  flow/metal/cone.py flow/eco/cones.py
 	@mkdir -p $(@D)
-	$(call run_step,llc_slice_metal,cone,$(PYTHON_EXE) flow/eco/metal_cone.py --layout $(METAL_START)/final.v \
+	$(call run_step,llc_slice_metal,cone,$(PYTHON_EXE) flow/metal/cone.py --layout $(METAL_START)/final.v \
 	  --new $< --def $(METAL_START)/final.def --libs $(metal_libs) --top llc_slice --expect '$(METAL_REGISTERS)' \
 	  --out $(@D))
 
@@ -73,41 +73,41 @@ $(METAL_DIR)/cone/cone_mapped.v: $(METAL_DIR)/cone/cone.v tools/spare_map.tcl
 	fi
 
 # Assign the mapped gates to spares and write the patch
-$(METAL_DIR)/metal_patch.tcl: $(METAL_DIR)/cone/cone_mapped.v flow/eco/metal_spares.py flow/eco/metal_cone.py
+$(METAL_DIR)/metal_patch.tcl: $(METAL_DIR)/cone/cone_mapped.v flow/metal/spares.py flow/metal/cone.py
 	@mkdir -p $(METAL_DIR)/reports
-	$(call run_step,llc_slice_metal,spares,$(PYTHON_EXE) flow/eco/metal_spares.py --cone $(METAL_DIR)/cone \
+	$(call run_step,llc_slice_metal,spares,$(PYTHON_EXE) flow/metal/spares.py --cone $(METAL_DIR)/cone \
 	  --layout $(METAL_START)/final.v --new $(METAL_DIR)/synth.v --def $(METAL_START)/final.def --libs $(metal_libs) \
 	  --top llc_slice --patch $@ --report $(METAL_DIR)/reports/metal_spares.txt)
 	@grep -E '^(spares_used|spares_borrowed|nets_touched|proved_endpoints) ' $(METAL_DIR)/reports/metal_spares.txt
 
 # Wire the spares on the start layout and take up the touched nets' wires
-$(METAL_DIR)/metal_patched.def: $(METAL_DIR)/metal_patch.tcl $(METAL_START)/final.odb flow/eco/metal.tcl \
+$(METAL_DIR)/metal_patched.def: $(METAL_DIR)/metal_patch.tcl $(METAL_START)/final.odb flow/metal/edit.tcl \
   flow/eco/edit.tcl flow/scripts/open.tcl
-	$(call run_step,llc_slice_metal,edit,env $(metal_env) $(PNR) flow/eco/metal.tcl)
+	$(call run_step,llc_slice_metal,edit,env $(metal_env) $(PNR) flow/metal/edit.tcl)
 $(METAL_DIR)/metal_touched.txt $(METAL_DIR)/metal_spares_used.txt: $(METAL_DIR)/metal_patched.def
 	@test -f $@
 
 # Hold every other net as special wiring, route the touched nets, and put them into the start layout
 # The router otherwise moves neighbouring wires to make way, and the start layout's other nets must stay as they are.
 $(METAL_DIR)/metal_held.def: $(METAL_DIR)/metal_patched.def $(METAL_DIR)/metal_touched.txt $(METAL_START)/final.def \
-  flow/eco/held_nets.py
-	$(call run_step,llc_slice_metal,hold,$(PYTHON_EXE) flow/eco/held_nets.py hold --start $(METAL_START)/final.def \
+  flow/metal/held_nets.py
+	$(call run_step,llc_slice_metal,hold,$(PYTHON_EXE) flow/metal/held_nets.py hold --start $(METAL_START)/final.def \
 	  --patched $< --touched $(METAL_DIR)/metal_touched.txt --lef $(call eco_lefs,llc_slice) --out $@)
-$(METAL_DIR)/metal_routed.def: $(METAL_DIR)/metal_held.def $(METAL_DIR)/metal_patch.tcl flow/eco/metal_route.tcl
-	$(call run_step,llc_slice_metal,route,env $(metal_route_env) $(PNR) flow/eco/metal_route.tcl)
-$(METAL_DIR)/final.def: $(METAL_DIR)/metal_routed.def $(METAL_DIR)/metal_patched.def flow/eco/held_nets.py
-	$(call run_step,llc_slice_metal,splice,$(PYTHON_EXE) flow/eco/held_nets.py splice \
+$(METAL_DIR)/metal_routed.def: $(METAL_DIR)/metal_held.def $(METAL_DIR)/metal_patch.tcl flow/metal/route.tcl
+	$(call run_step,llc_slice_metal,route,env $(metal_route_env) $(PNR) flow/metal/route.tcl)
+$(METAL_DIR)/final.def: $(METAL_DIR)/metal_routed.def $(METAL_DIR)/metal_patched.def flow/metal/held_nets.py
+	$(call run_step,llc_slice_metal,splice,$(PYTHON_EXE) flow/metal/held_nets.py splice \
 	  --start $(METAL_START)/final.def --patched $(METAL_DIR)/metal_patched.def --routed $< \
 	  --touched $(METAL_DIR)/metal_touched.txt --lef $(call eco_lefs,llc_slice) --out $@ \
 	  --report $(METAL_DIR)/reports/metal_layers.txt)
 	@grep -E '^(nets_rerouted|layers_changed|layers_kept) ' $(METAL_DIR)/reports/metal_layers.txt
 
 # Check the final layout, and write its database, netlist and parasitics
-$(METAL_DIR)/metal_imported.odb: $(METAL_DIR)/final.def flow/eco/metal_import.tcl
-	$(call run_step,llc_slice_metal,import,env $(metal_env) $(PNR) flow/eco/metal_import.tcl)
-$(METAL_DIR)/final.odb: $(METAL_DIR)/metal_imported.odb flow/eco/metal_final.tcl flow/scripts/open.tcl \
+$(METAL_DIR)/metal_imported.odb: $(METAL_DIR)/final.def flow/metal/import.tcl
+	$(call run_step,llc_slice_metal,import,env $(metal_env) $(PNR) flow/metal/import.tcl)
+$(METAL_DIR)/final.odb: $(METAL_DIR)/metal_imported.odb flow/metal/final.tcl flow/scripts/open.tcl \
   flow/scripts/report.tcl
-	$(call run_step,llc_slice_metal,final,env $(metal_env) $(PNR) flow/eco/metal_final.tcl)
+	$(call run_step,llc_slice_metal,final,env $(metal_env) $(PNR) flow/metal/final.tcl)
 $(METAL_DIR)/final.v $(METAL_DIR)/final.spef: $(METAL_DIR)/final.odb
 	@test -f $@
 
