@@ -230,6 +230,27 @@ def check_random(new, patched, cells, held, rounds, bits, seed):
     return differ, len(common)
 
 
+def check_change(new, layout, patched, cells, held, rounds, bits, seed, changed):
+    """Endpoints of the patched layout that differ: from the new netlist where they change, else from the layout"""
+    new_points = cones.endpoints(new, cells)
+    layout_points = cones.endpoints(layout, cells)
+    patched_points = cones.endpoints(patched, cells)
+    differ = set()
+    for round_number in range(rounds):
+        leaves = cones.Leaves(bits, f"{seed}/{round_number}", held, BIASES[round_number % len(BIASES)])
+        new_values = cones.simulate(new, cells, leaves)
+        layout_values = cones.simulate(layout, cells, leaves)
+        patched_values = cones.simulate(patched, cells, leaves)
+        for point, net in patched_points.items():
+            if point in changed:
+                if new_values[new_points[point]] != patched_values[net]:
+                    differ.add(point)
+            elif point in layout_points and layout_values[layout_points[point]] != patched_values[net]:
+                differ.add(point)
+        say(f"check round {round_number + 1}: {len(differ)} of {len(patched_points)} endpoints differ")
+    return differ, len(patched_points)
+
+
 def check_exhaustive(new, patched, cells, points, held, most_leaves):
     """Every value of each endpoint's leaves; returns the endpoints that differ and those too wide to enumerate"""
     new_points = cones.endpoints(new, cells)
@@ -360,6 +381,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--layout", required=True, help="netlist of the routed layout")
     parser.add_argument("--new", required=True, help="synthesized netlist of the new revision")
+    parser.add_argument("--base", required=True, help="synthesized netlist of the start layout's revision")
     parser.add_argument("--def", dest="def_file", required=True, help="routed layout, for positions")
     parser.add_argument("--libs", nargs="+", required=True)
     parser.add_argument("--top", required=True)
@@ -389,8 +411,9 @@ def main():
     cells = cones.read_liberty(args.libs)
     layout = cones.Netlist(args.layout, args.top)
     new = cones.Netlist(args.new, args.top)
-    layout.index(cells)
-    new.index(cells)
+    base = cones.Netlist(args.base, args.top)
+    for netlist in (layout, new, base):
+        netlist.index(cells)
     positions, masters = read_positions(args.def_file)
     say(f"{len(cells)} cells, layout {len(layout.instances)} and new {len(new.instances)} instances, "
         f"{len(positions)} placed")
@@ -404,10 +427,14 @@ def main():
     # Registers, block inputs and output ports are compared by name, through rounds of random and biased values.
     # The bits where an endpoint differs are kept from every round, since a change may need rare values (a register
     # write to one address, say), and the search below works on them and on the first round's plain bits.
+    # The new netlist is compared with the start revision's own synthesis, so that only the change counts. The start
+    # layout is compared with that synthesis too, and an endpoint where they differ keeps the layout's function.
     layout_points = cones.endpoints(layout, cells)
     new_points = cones.endpoints(new, cells)
-    common = sorted(p for p in new_points if p in layout_points)
+    base_points = cones.endpoints(base, cells)
+    common = sorted(p for p in new_points if p in layout_points and p in base_points)
     changed = set()
+    start_differs = set()
     parts = []
     chooser = random.Random("metal")
     for round_number in range(args.rounds):
@@ -415,12 +442,15 @@ def main():
         bias = BIASES[round_number % len(BIASES)]
         leaves = cones.Leaves(args.bits, seed, held, bias)
         new_values = cones.simulate(new, cells, leaves)
+        base_values = cones.simulate(base, cells, leaves)
         layout_values = cones.simulate(layout, cells, leaves)
         before = len(changed)
         kept = set()
         differing = 0
         for point in common:
-            difference = new_values[new_points[point]] ^ layout_values[layout_points[point]]
+            if base_values[base_points[point]] != layout_values[layout_points[point]]:
+                start_differs.add(point)
+            difference = new_values[new_points[point]] ^ base_values[base_points[point]]
             if difference:
                 changed.add(point)
                 differing |= difference
@@ -440,10 +470,13 @@ def main():
         sys.exit(f"metal_cone: {len(unexpected)} endpoints change outside {' '.join(args.expect)}")
     if not changed:
         sys.exit("metal_cone: no endpoint changes")
+    for point in sorted(start_differs)[:20]:
+        say(f"the start layout differs from its own synthesis at {point[0]}/{point[1]}, which keeps the layout's function")
     leaves = Gathered(parts, held)
     mask = leaves.mask
     new_values = cones.simulate(new, cells, leaves)
     layout_values = cones.simulate(layout, cells, leaves)
+    start_values = dict(layout_values)
     say(f"{len(changed)} endpoints change; the search works on {leaves.bits} bits")
 
     # Index the layout's nets by word
@@ -591,7 +624,7 @@ def main():
                 few = sum(1 for point in behind if point not in remaining) <= args.breakable_behind
                 for point in behind:
                     net = point_net(point)
-                    target = new_values[new_points[point]] if point in new_points else values.get(net, 0)
+                    target = new_values[new_points[point]] if point in changed else start_values.get(net, 0)
                     low = zero.get(net, values.get(net, 0))
                     sensitive = low ^ one.get(net, values.get(net, 0))
                     need = target ^ low
@@ -981,6 +1014,7 @@ def main():
         "new": args.new,
         "changed": [f"{p[0]}/{p[1]}" for p in sorted(changed)],
         "refixed": [f"{p[0]}/{p[1]}" for p in sorted(refixed)],
+        "start_differs": [f"{p[0]}/{p[1]}" for p in sorted(start_differs)],
         "inputs": ports_in,
         "outputs": ports_out,
         "far_inputs": {far_inputs[n]["port"]: {"layout": n, "cluster": far_inputs[n]["cluster"]} for n in far_inputs},
@@ -994,12 +1028,16 @@ def main():
         json.dump(description, handle, indent=2, sort_keys=True)
     with open(os.path.join(args.out, "cone_report.txt"), "w") as handle:
         handle.write(f"new netlist {args.new}\nlayout netlist {args.layout}\n")
-        handle.write(f"changed_endpoints {len(changed)}\npatches {len(chosen)}\ndriver_cuts {len(driver_cuts)}\n")
+        handle.write(f"changed_endpoints {len(changed)}\nstart_differs {len(start_differs)}\npatches {len(chosen)}\n")
+        handle.write(f"driver_cuts {len(driver_cuts)}\n")
         handle.write(f"pin_moves {len(pin_moves)}\ncone_gates {len(gates)}\ncone_inputs {len(ports_in)}\n")
         handle.write(f"far_groups {len(far_groups)}\nfar_inputs {len(far_inputs)}\n\n")
         handle.write("# endpoints whose next state changes\n")
         for point in sorted(changed):
             handle.write(f"changed {point[0]} {point[1]}\n")
+        handle.write("# endpoints where the start layout differs from its own synthesis, left as the layout has them\n")
+        for point in sorted(start_differs):
+            handle.write(f"start_differs {point[0]} {point[1]}\n")
         handle.write("# endpoints that a patch broke and another one fixed again\n")
         for point in sorted(refixed):
             handle.write(f"refixed {point[0]} {point[1]}\n")

@@ -290,11 +290,18 @@ def main():
     edits += [(name, pin, target) for name, pin, _, target in pin_moves]
     edits += [(spare, pin, net) for spare, pin, net, _ in spare_pins]
     patched = metal_cone.patched_copy(layout, cells, edits)
-    differ, compared = metal_cone.check_random(new, patched, cells, held, 8, args.bits, "spares")
-    changed = [tuple(text.rsplit("/", 1)) for text in cone["changed"] + cone["refixed"]]
+    changed = {tuple(text.rsplit("/", 1)) for text in cone["changed"]}
+    refixed = {tuple(text.rsplit("/", 1)) for text in cone["refixed"]}
+    differ, compared = metal_cone.check_change(new, layout, patched, cells, held, 8, args.bits, "spares", changed)
     wrong, wide, largest = metal_cone.check_exhaustive(new, patched, cells, changed, held, args.most_leaves)
-    say(f"{len(changed) - len(wide)} changed endpoints checked for every value of their leaves (up to {largest}), "
-        f"{len(wrong)} differ")
+    wrong_again, wide_again, largest_again = metal_cone.check_exhaustive(layout, patched, cells, refixed, held,
+                                                                         args.most_leaves)
+    wrong += wrong_again
+    wide += wide_again
+    largest = max(largest, largest_again)
+    changed = sorted(changed | refixed)
+    say(f"{len(changed) - len(wide)} changed or repatched endpoints checked for every value of their leaves "
+        f"(up to {largest}), {len(wrong)} differ")
     failures = sorted(differ) + wrong + [point for point, _ in wide]
     for point in failures[:10]:
         say(f"patched layout differs or is unproved at {point[0]}/{point[1]}")
@@ -339,7 +346,8 @@ def main():
     used_spares = sorted(set(assignment.values()))
     with open(args.report, "w") as handle:
         handle.write(f"cone {args.cone}\nlayout {args.layout}\nnew {args.new}\n")
-        handle.write(f"changed_endpoints {len(changed)}\nspares_used {len(used_spares)}\n")
+        handle.write(f"changed_endpoints {len(cone['changed'])}\nrepatched_endpoints {len(refixed)}\n")
+        handle.write(f"spares_used {len(used_spares)}\n")
         handle.write(f"spares_borrowed {len(borrowed)}\nnearest_cluster {ranked[0]}\nrepeated_nets {len(repeaters)}\n")
         handle.write(f"driver_cuts {len(driver_cuts)}\npin_moves {len(pin_moves)}\nnew_nets {len(new_nets)}\n")
         handle.write(f"nets_touched {len(touched)}\n")
