@@ -52,12 +52,14 @@ metal_route_env = $(metal_env) $(llc_slice_route) METAL_SIGNAL_LAYERS=$(METAL_SI
 metal_view_env = $(call eco_view_env,llc_slice,$(1)) RESULTS=$(METAL_DIR)
 
 # New logic of the changed registers, cut at nets of the start layout
-$(METAL_DIR)/cone/cone.v: $(METAL_DIR)/synth.v $(METAL_START)/final.v $(METAL_START)/final.def \
+# The registers that change are those whose next state differs from the start revision's own synthesis.
+$(METAL_DIR)/cone/cone.v: $(METAL_DIR)/synth.v $(METAL_START)/synth.v $(METAL_START)/final.v $(METAL_START)/final.def \
   flow/metal/cone.py flow/eco/cones.py
 	@mkdir -p $(@D)
 	$(call run_step,llc_slice_metal,cone,$(PYTHON_EXE) flow/metal/cone.py --layout $(METAL_START)/final.v \
-	  --new $< --def $(METAL_START)/final.def --libs $(metal_libs) --top llc_slice --expect '$(METAL_REGISTERS)' \
-	  --out $(@D))
+	  --new $< --base $(METAL_START)/synth.v --def $(METAL_START)/final.def --libs $(metal_libs) --top llc_slice \
+	  --expect '$(METAL_REGISTERS)' --out $(@D))
+	@grep -E '^(changed_endpoints|start_differs|patches) [0-9]+$$' $(@D)/cone_report.txt
 
 # Map the cone and the far inputs' terms onto the spare masters
 metal_map_env = SPARE_MASTERS_FILE=$(METAL_DIR)/cone/spare_masters.txt LIB_FILES="$(metal_spare_libs)" \
@@ -149,6 +151,36 @@ metal-clean:
 
 .PHONY: metal metal-stages metal-clean
 
+# Proof that the metal checks fail on a wrong gate and on a moved wire
+# The patch check runs on a copy of the mapped cone with its first NAND2 turned into a NOR2, and must find
+# endpoints that differ. The hold step runs on a copy of the patched layout with one held wire moved by a micron,
+# and must find a net that differs from the start layout.
+METAL_BAD := $(BUILD)/tests/metal_bad
+metal-check-fails: $(METAL_DIR)/cone/cone_mapped.v $(METAL_DIR)/metal_patched.def
+	@echo "metal checks on a wrong gate and a moved wire, which must fail"
+	@rm -rf $(METAL_BAD) && mkdir -p $(METAL_BAD)
+	@cp -r $(METAL_DIR)/cone $(METAL_BAD)/cone
+	@sed -i '0,/NAND2x1_ASAP7_75t_R/s//NOR2x1_ASAP7_75t_R/' $(METAL_BAD)/cone/cone_mapped.v
+	@! cmp -s $(METAL_DIR)/cone/cone_mapped.v $(METAL_BAD)/cone/cone_mapped.v || \
+	  { echo "metal-check-fails: the mapped cone has no NAND2 to turn"; exit 1; }
+	@if $(PYTHON_EXE) flow/metal/spares.py --cone $(METAL_BAD)/cone --layout $(METAL_START)/final.v \
+	  --new $(METAL_DIR)/synth.v --def $(METAL_START)/final.def --libs $(metal_libs) --top llc_slice \
+	  --patch $(METAL_BAD)/metal_patch.tcl --report $(METAL_BAD)/metal_spares.txt > $(METAL_BAD)/spares.log 2>&1; then \
+	  echo "metal-check-fails: the patch check passed a wrong gate, see $(METAL_BAD)/spares.log"; exit 1; \
+	fi
+	@grep -q 'differ or are not proved' $(METAL_BAD)/spares.log || \
+	  { echo "metal-check-fails: the patch check failed otherwise, see $(METAL_BAD)/spares.log"; exit 1; }
+	@echo "metal-check-fails: the patch check stopped on the wrong gate ($$(grep -c '^mismatch' $(METAL_BAD)/metal_spares.txt) endpoints)"
+	@sed '0,/+ ROUTED M2 ( /s//+ ROUTED M2 ( 1/' $(METAL_DIR)/metal_patched.def > $(METAL_BAD)/metal_patched.def
+	@if $(PYTHON_EXE) flow/metal/held_nets.py hold --start $(METAL_START)/final.def \
+	  --patched $(METAL_BAD)/metal_patched.def --touched $(METAL_DIR)/metal_touched.txt \
+	  --lef $(call eco_lefs,llc_slice) --out $(METAL_BAD)/metal_held.def > $(METAL_BAD)/hold.log 2>&1; then \
+	  echo "metal-check-fails: the hold step passed a moved wire, see $(METAL_BAD)/hold.log"; exit 1; \
+	fi
+	@grep -q 'untouched nets differ from the start layout' $(METAL_BAD)/hold.log || \
+	  { echo "metal-check-fails: the hold step failed otherwise, see $(METAL_BAD)/hold.log"; exit 1; }
+	@echo "metal-check-fails: the hold step stopped on the moved wire ($$(grep -m1 'differs from the start' $(METAL_BAD)/hold.log))"
+
 # Sign-off of revision C
 signoff-llc_slice_metal:
 	$(SIGNOFF) run signoff/llc_slice_metal.toml -j $(THREADS) $(SIGNOFF_ARGS)
@@ -169,4 +201,4 @@ metal-scan-shift:
 	$(MAKE) --no-print-directory GATESIM=$(METAL_GATESIM) GATESIM_NETLIST_llc_tag=$(call eco_dir,llc_tag)/final.v \
 	  GATESIM_NETLIST_llc_slice=$(METAL_DIR)/final.v scan-shift-llc_slice
 
-.PHONY: signoff-llc_slice_metal final-check-llc_slice_metal metal-scan-shift
+.PHONY: signoff-llc_slice_metal final-check-llc_slice_metal metal-scan-shift metal-check-fails

@@ -130,7 +130,8 @@ SIGNOFF_ECO_STEPS = $(if $(filter eco,$(SIGNOFF_REVISIONS)),eco $(addprefix sign
   $(if $(filter metal,$(SIGNOFF_REVISIONS)),metal signoff-llc_slice_metal)
 SIGNOFF_SCRIPTS ?= gatesim flat-timing flat-timing-fails final-check supply-check \
   $(if $(filter eco,$(SIGNOFF_REVISIONS)),eco-scan-shift eco-final-check) \
-  $(if $(filter metal,$(SIGNOFF_REVISIONS)),metal-scan-shift final-check-llc_slice_metal) macro-place-check-fails
+  $(if $(filter metal,$(SIGNOFF_REVISIONS)),metal-scan-shift final-check-llc_slice_metal metal-check-fails) \
+  macro-place-check-fails
 
 # Options of each sign-off run
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run, after a change that moves the recorded figures, and
