@@ -25,7 +25,9 @@ write_verilog $results/final.v
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $results/final.spef
 
-# Report at both corners
+# Report at both corners on the extracted wires
+# The timer sees the extraction only once it is read back.
+read_spef $results/final.spef
 set stage final
 source flow/scripts/report.tcl
 set summary [open $reports/final_summary.txt a]
