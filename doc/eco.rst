@@ -310,9 +310,9 @@ select's root gate (an AND2 of ``event_ue`` and the core reset) through buffers,
 The metal stage therefore drives the new select into that root and also rewires those two pins. Mapped onto
 two-input spare cells (NAND2, NOR2, inverters, AOI21, OAI21), the clear term of 14 inputs takes up to 13 gates, fewer
 where the routed top already holds part of it, such as ``write_now``. With ``error_keep``, the select and VALID's
-input, the cone is expected to need about 15 spare cells. Note that the routed top of revision ECO of run clean-4
-holds no logic cell without a load, so the spare cells must be placed in the ECO top before the metal stage can use
-them.
+input, the cone is expected to need about 15 spare cells. The routed top of revision ECO of run clean-4 held no
+spare cell, and the metal stage runs on the ECO top of release 1.2, whose base revision carries them (*Floorplan*,
+"Spare cells"). The cone that it builds there is in *Metal stage* below.
 
 ``flow/eco/cones.py``, which the ECO stages use, finds the same 43 registers, but its patch does not measure this
 cone. For a change without new registers it makes no cut search and follows each changed endpoint back on its own. On
@@ -341,10 +341,11 @@ routed top of revision ECO:
    [frozen]
    start = "build/llc_slice_eco/final.def"
    keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-   layers = []
+   layers = ["V0", "V7", "M8", "V8", "M9", "V9"]
 
-with a goal of 0 on each of ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved``. The layers
-that the metal stage may rewire, and its goal on ``nets_rerouted``, are set with that stage.
+with a goal of 0 on each of ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved``, and a goal
+of at most 50 on ``nets_rerouted``. Both the layers and that count follow from the metal stage, as *Metal stage*
+explains.
 
 Reference model and testbench
 -----------------------------
@@ -541,6 +542,130 @@ The stage for each level runs from ``make llc_tag-eco`` and ``make llc_slice-eco
 
 The top's ECO stage uses the tag partition's ECO views and GDS. Its abstract is that of the base revision,
 because change a keeps the partition's pins and outline.
+
+Metal stage
+-----------
+
+Revision C is made from the routed top of revision ECO without changing its base layers: every cell, fill included,
+stays where it is, and change c is wired from the spare cells that the base revision placed. You run it with
+``make metal``, which makes the patched sources in ``build/metal`` and writes everything into
+``build/llc_slice_metal``. The steps are:
+
+#. Synthesize the top of revision C with the ECO top's settings (``flow/eco``'s synthesis rule, on ``build/metal``).
+#. Find the changed endpoints: those whose next state differs between this netlist and the ECO top's synthesized
+   netlist, in 16 rounds of random and biased register states (``flow/metal/cone.py``). Only
+   ``u_registers.error_*`` may change, and the stage stops otherwise.
+#. Choose patch sites in the routed netlist: a net that takes a new driver, or a pin that moves to a new net, where
+   the new function fixes changed endpoints and leaves every other endpoint with the layout's own function. Sites
+   that fix the most endpoints for the fewest new gates come first. A site may break up to four endpoints that must
+   keep their function, if it fixes more than it breaks, and each of those then gets a site of its own.
+#. Build each site's new function from nets that the routed top already has. A wide AND term, such as the clearing
+   write's decode, is built from the layout nets within 300 um of the changed registers that give part of it, and
+   the inputs with no such net near are combined in the spare cluster nearest them into one far term.
+#. Map this logic onto the spare masters alone (``tools/spare_map.tcl``), with the far term timed as a late input,
+   and give each gate the nearest free spare of its master, in the cluster nearest the registers it serves. A net
+   read more than 150 um from its nearest pin is repeated by a spare buffer beside that pin.
+#. Check the patched netlist: the changed endpoints against revision C for every value of their inputs, the other
+   endpoints against the layout in eight rounds of random states. The stage stops on any difference.
+#. On the routed database, connect the spares (their inputs come off their ties), cut the old drivers off the
+   patched nets, move the patched pins, and take up the wires of every net whose pins changed
+   (``flow/metal/edit.tcl``).
+#. Route only those nets. Every other net is held as special wiring of the same shapes in a scratch layout, so the
+   router cannot move it, and the routed nets are spliced back into the start DEF (``flow/metal/held_nets.py``,
+   ``route.tcl``). The nets that a spare repeater drives across the top go on M6 and M7.
+#. Check the whole final layout against the routing rules and for opens, and write the database, netlist,
+   parasitics, GDS, views and the timing reports of each mode and corner, as the ECO stage does.
+
+``make final-check-llc_slice_metal`` runs the floorplan and scan target check on the result, with the spares that
+the stage used named in ``CHECK_SPARES_USED``, and ``make metal-check-fails`` shows that the patch check stops on
+a wrong gate and the hold step on a moved wire. ``make signoff`` builds and signs off revision C after revision ECO,
+and ``make handoff`` hands it off with its patch and scripts.
+
+The cone on the ECO top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+On the ECO top of release 1.2 (run metal-8, ``runs/metal_eco.rst``) the stage found the 43 registers of the error
+log and chose these sites:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Site
+     - New function
+     - Endpoints
+   * - the root of the address flops' load select (the AND2 of ``event_ue`` and the core reset), new driver
+     - the select of revision C
+     - 38 address flops
+   * - the B2 pins of four address multiplexers that read ``event_ue`` directly, moved to the select
+     - the select of revision C
+     - 4 address flops
+   * - VALID's input, new driver
+     - VALID's next state of revision C
+     - ``error_valid``
+   * - ``ue_count[0]``'s input, new driver
+     - its own function, which the select shares
+     - ``ue_count[0]``
+
+The clearing write's decode takes 14 inputs. Ten come from nine nets on the north band beside the register block's
+write decode: a buffered copy of ``write_now`` and copies of address bits 2 to 5, 10 and 11, of strobe 3 and of data
+bit 31. Address bits 6 to 9 reach nothing near it, because every other register write needs them clear and the
+routed top carries only that condition. They are combined at the AXI4-Lite end into one far term, from bit 6's flop
+and an existing AND3 that decodes bits 7 to 9 clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Spares used
+   * - ``registers``
+     - 7 NAND2x1, 5 NOR2x1, 2 INVx2, 2 AOI21x1, 1 OAI21x1
+   * - ``axi``
+     - 1 NOR2x1 and 1 INVx2 for the far term, 1 BUFx4 that drives it to the register block
+
+No spare came from another cluster. The 20 spares are listed in ``build/llc_slice_metal/metal_spares_used.txt``
+and in the spare report, with their places.
+
+Nets and layers
+~~~~~~~~~~~~~~~
+
+The 50 nets whose pins change are rerouted, and no other: 3 nets with a spare as their new driver, 1 net whose
+multiplexer pins moved to the select, 15 nets that spares read, 14 spare ties whose loads were taken, and 17 new nets
+between spares. Each is taken up whole and routed again, so together they draw on M1 to M7 and V1 to V6 (30 of them
+reach M6, 13 reach M7). Only V0, V7 to V9, M8 and M9 keep every shape, which is what the frozen table asks.
+
+Timing
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Revision ECO, setup / hold (ps)
+     - Revision C, setup / hold (ps)
+   * - func, slow
+     - 21.7 / 25.5
+     - 19.0 / 22.8
+   * - func, fast
+     - 399.1 / 10.3
+     - 396.8 / 7.9
+   * - shift, slow
+     - 787.2 / 25.5
+     - 787.2 / 22.8
+   * - shift, fast
+     - 1030.3 / 10.3
+     - 1030.3 / 7.9
+
+These are the stages' own final timing. Sign-off (run so-metal-1) read setup +36.4 ps and hold +4.2 ps. The worst
+setup path of revision C runs from the AXI4-Lite write address through the far term and the new select into an
+address flop. Hold fell 2.4 ps at the fast corner on bank 0's return bus into ``u_return``, a path that the change does
+not touch. Its capture clock arrives 2.6 ps later, because the new wires couple onto the clock nets that they cross.
+
+Slew is not met. The far term crosses 550 um of the top on one spare BUFx4, since the top has no spare cluster
+between the AXI4-Lite end and the register block, and reaches its spare at 0.543 ns against the limit of 0.32 ns at
+the slow corner. The copy of data bit 31 on the north band drives a new 104 um branch down to the register block, and
+its pins read up to 0.362 ns. Both are open in ``signoff/pending``. A spare cluster halfway along the north band, and
+one on the north band beside the register block's write decode, would give the stage a place for a second repeater
+and for the gates that read those copies, but adding them is a change of the base layers.
 
 Sign-off
 --------

@@ -226,3 +226,8 @@ spare-5,llc_tag,final,ada2fcf,65.7,0.0,10.7,not kept,not kept,5572.3,15049.4,46.
 spare-5,llc_slice,final,ada2fcf,100.1,0.0,7.1,not kept,not kept,5578.0,122276.0,75.5,spare_cells.rst
 spare-eco-1,llc_tag_eco,eco,make eco on spare-5 (103 added; 9 removed; 0 resized or moved),55.6,0.0,10.9,not kept,not kept,5580.3,15049.4,46.7,spare_cells.rst
 spare-eco-1,llc_slice_eco,eco,make eco on spare-5 (100 added; 4 removed; 0 resized or moved),21.7,0.0,10.3,not kept,not kept,5589.7,122276.0,75.5,spare_cells.rst
+metal-4,llc_slice_metal,metal,first metal stage on a copy of spare-top-2's top (19 spares; 46 nets rerouted),-693.3,not kept,11.2,not kept,0,not kept,122276.0,not kept,metal_eco.rst
+metal-5,llc_slice_metal,metal,metal-4 with far reads repeated by spare inverter pairs (31 spares; 62 nets rerouted),-1230.2,not kept,11.6,not kept,0,not kept,122276.0,not kept,metal_eco.rst
+metal-6,llc_slice_metal,metal,metal-5 with one far term at the AXI4-Lite end (21 spares; 51 nets rerouted),-382.6,not kept,11.7,not kept,0,not kept,122276.0,not kept,metal_eco.rst
+metal-7,llc_slice_metal,metal,copy of spare-5's top; breakable sites and a cone mapped for speed (20 spares; 48 nets rerouted),16.1,0.0,9.7,not kept,0,not kept,122276.0,not kept,metal_eco.rst
+metal-8,llc_slice_metal,metal,make metal on spare-eco-1 (20 spares; 0 cells added removed resized or moved; 50 nets rerouted),19.0,0.0,7.9,not kept,0,5589.7,122276.0,75.5,metal_eco.rst
