@@ -47,8 +47,10 @@ states that it does not count. The second attempt ran through in 191 s:
    metal: 0 violations in the final layout
    metal: 0 wiring faults in the final layout
 
-``make final-check-llc_slice_metal`` passed all 26 items (20 spares used, none missing), and
-``make metal-check-fails`` stopped on its wrong gate (86 endpoints) and on its moved wire.
+``make final-check-llc_slice_metal`` passed all 26 items (20 spares used, none missing), ``make
+metal-check-fails`` stopped on its wrong gate (86 endpoints) and on its moved wire, ``make metal-scan-shift``
+shifted all 40 chains of the metal netlist (``SCAN PASS``), and ``make handoff-metal`` wrote the 27 view files of
+revision C with its 19 sources.
 
 so-metal-1. ``signoff run signoff/llc_slice_metal.toml --only logic,timing -j 4``, 598 s: 13 checks passed, and
 ``electrical`` failed on slew.
@@ -123,4 +125,4 @@ spare fixes either on this base layout.
 
 The other groups of sign-off (bench, gate-level simulation, routing, antenna, power, drop, DRC and LVS) were not run
 on revision C, nor the release record. The bench of revision C does not exist yet, so the bench still checks revision
-ECO's error log. ``make metal-scan-shift`` was not run.
+ECO's error log.
