@@ -22,7 +22,7 @@ def say(text):
     print(f"metal_cone: {text}", flush=True)
 
 
-# Netlist helpers
+# Netlist functions
 
 def is_logic(cells, master):
     return master == "=" or not (cones.is_sequential(cells, master) or cones.is_blackbox(cells, master))
