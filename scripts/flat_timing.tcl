@@ -376,6 +376,11 @@ if {[info exists ::env(PARTITION_SUMMARIES)]} {
 }
 close $summary
 
+# Run an added check in this session
+if {[info exists ::env(FLAT_EXTRA_CHECK)]} {
+  source $::env(FLAT_EXTRA_CHECK)
+}
+
 # Print the summary
 set handle [open $reports/summary.txt]
 puts [read $handle]

@@ -2,7 +2,8 @@
 
 set level $::env(LEVEL)
 set results $::env(RESULTS)
-set reports $results/reports
+# A check that times a changed copy of the layout writes its reports elsewhere
+set reports [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "$results/reports"}]
 set mode $::env(SIGNOFF_MODE)
 set corner $::env(CORNER)
 set stage final_${mode}_$corner
@@ -25,6 +26,15 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set spef $reports/${stage}.spef
 write_spef $spef
+
+# Time a rewritten copy of the parasitics where a check asks for one
+# The command gets the extracted file and the copy to write, as the crosstalk bound does with its coupling scale.
+if {[info exists ::env(PARASITICS_FILTER)]} {
+  set copy $reports/${stage}_rewritten.spef
+  exec {*}$::env(PARASITICS_FILTER) $spef $copy >@ stdout 2>@ stderr
+  file delete $spef
+  set spef $copy
+}
 read_spef $spef
 
 # Read the constraints of the mode
