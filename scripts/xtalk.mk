@@ -1,6 +1,18 @@
 # Crosstalk bound on the final layouts
 
-XTALK_DIR = $(BUILD)/xtalk
+# Parasitics of the bound
+# XTALK_PARASITICS=signoff scales sign-off's own extraction of each level (SS.spef at SS and FF.spef at FF, in
+# XTALK_SIGNOFF_DIR) in place of the flow's, for the levels and the flat design alike. The calibration holds for
+# the flow's parasitics alone.
+XTALK_PARASITICS ?= flow
+XTALK_SIGNOFF_DIR ?= $(BUILD)/signoff
+ifeq ($(filter flow signoff,$(XTALK_PARASITICS)),)
+$(error XTALK_PARASITICS is flow or signoff, not $(XTALK_PARASITICS))
+endif
+xtalk_signoff = $(filter signoff,$(XTALK_PARASITICS))
+xtalk_signoff_spef = $(XTALK_SIGNOFF_DIR)/$(1)/parasitics/$(KIT_CORNER_$(2)).spef
+
+XTALK_DIR = $(BUILD)/xtalk$(if $(xtalk_signoff),_signoff)
 XTALK_LEVELS := $(LEVELS) $(addsuffix _eco,$(ECO_LEVELS))
 XTALK_CORNERS := slow fast
 XTALK_RUNS := $(foreach level,$(XTALK_LEVELS) flat,$(foreach mode,$(MODES),$(foreach corner,$(XTALK_CORNERS),\
@@ -30,7 +42,8 @@ xtalk-$(1)-$(2)-$(3): $(call xtalk_timing_libs,$(1),$(3))
 	@echo "crosstalk: $(1) in $(2) at the $(3) corner, coupling x$(XTALK_SCALE_$(3))"
 	@mkdir -p $(XTALK_DIR)/$(1)/$(2)-$(3)
 	@env $(call xtalk_env,$(1),$(3)) SIGNOFF_MODE=$(2) XTALK_NAME=$(1) XTALK_SCALE=$(XTALK_SCALE_$(3)) \
-	  REPORT_DIR=$(XTALK_DIR)/$(1)/$(2)-$(3) PYTHON_EXE=$(PYTHON_EXE) $(call xtalk_timer,$(1)) scripts/xtalk_timing.tcl \
+	  $(if $(xtalk_signoff),XTALK_SPEF=$(call xtalk_signoff_spef,$(1),$(3))) REPORT_DIR=$(XTALK_DIR)/$(1)/$(2)-$(3) \
+	  PYTHON_EXE=$(PYTHON_EXE) $(call xtalk_timer,$(1)) scripts/xtalk_timing.tcl \
 	  2>&1 | tee $(XTALK_DIR)/$(1)/$(2)-$(3)/xtalk.log | grep -E '^(PASS|FAIL|xtalk)'
 endef
 
@@ -38,8 +51,8 @@ $(foreach level,$(XTALK_LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(XTALK
   $(eval $(call xtalk_level_rule,$(level),$(mode),$(corner))))))
 
 # Inputs of the flat design
-# The flat timing reads each level's final.spef. Each is rewritten once per scale, and the routed lengths come
-# from each level's final layout.
+# The flat timing reads each level's final.spef, or sign-off's extraction. Each is rewritten once per corner, and
+# the routed lengths come from each level's final layout.
 XTALK_FLAT_LEVELS := llc_bank llc_tag llc_slice
 xtalk_flat_dir = $(XTALK_DIR)/flat/inputs
 xtalk_flat_spef = $(xtalk_flat_dir)/$(1)_x$(2).spef
@@ -47,15 +60,14 @@ xtalk_flat_couplings = $(xtalk_flat_dir)/$(1)_x$(2).tsv
 xtalk_flat_prefixes = $(foreach bank,$(flat_banks),$(bank)/=$(call $(1),llc_bank,$(2))) \
   u_tag/=$(call $(1),llc_tag,$(2)) =$(call $(1),llc_slice,$(2))
 xtalk_flat_lengths = $(xtalk_flat_dir)/$(1)_lengths.csv
+xtalk_flat_source = $(if $(xtalk_signoff),$(call xtalk_signoff_spef,$(1),$(2)),$(BUILD)/$(1)/final.spef)
 
 xtalk-flat-inputs:
 	@mkdir -p $(xtalk_flat_dir)
-	@for level in $(XTALK_FLAT_LEVELS); do \
-	  for scale in $(sort $(XTALK_SCALE_slow) $(XTALK_SCALE_fast)); do \
-	    $(PYTHON_EXE) scripts/xtalk_spef.py --scale $$scale --table $(xtalk_flat_dir)/$${level}_x$$scale.tsv \
-	      $(BUILD)/$$level/final.spef $(xtalk_flat_dir)/$${level}_x$$scale.spef; \
-	  done; \
-	done
+	@$(foreach level,$(XTALK_FLAT_LEVELS),$(foreach corner,$(XTALK_CORNERS),\
+	  $(PYTHON_EXE) scripts/xtalk_spef.py --scale $(XTALK_SCALE_$(corner)) \
+	  --table $(call xtalk_flat_couplings,$(level),$(XTALK_SCALE_$(corner))) $(call xtalk_flat_source,$(level),$(corner)) \
+	  $(call xtalk_flat_spef,$(level),$(XTALK_SCALE_$(corner)));))
 	@$(foreach level,$(XTALK_FLAT_LEVELS),echo "crosstalk: routed lengths of $(level)"; \
 	  env LEF_FILES="$(call level_lefs,$(level))" LENGTH_DEF=$(BUILD)/$(level)/final.def \
 	  LENGTH_FILE=$(call xtalk_flat_lengths,$(level)) $(PNR) scripts/xtalk_lengths.tcl \

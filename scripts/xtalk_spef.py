@@ -139,11 +139,14 @@ def main():
     parser = argparse.ArgumentParser(description="Scale every coupling capacitor of a SPEF file")
     parser.add_argument("--scale", type=float, required=True)
     parser.add_argument("--table", help="net table to write: name, total fF, coupling fF, share, scaled total fF")
+    parser.add_argument("--parasitics", help="SPEF file to scale in place of the source")
     parser.add_argument("source")
     parser.add_argument("target")
     arguments = parser.parse_args()
     if arguments.scale < 0:
         sys.exit("xtalk_spef: the scale must not be negative")
+    if arguments.parasitics:
+        arguments.source = arguments.parasitics
 
     print(f"xtalk_spef: {arguments.source} with coupling x{arguments.scale:g}", flush=True)
     table = open(arguments.table, "w") if arguments.table else None

@@ -14,8 +14,9 @@ set check [dict get {slow setup fast hold} $::env(CORNER)]
 set delay [dict get {setup max hold min} $check]
 
 # Stop on a missing input
+set spef_source [expr {[info exists ::env(XTALK_SPEF)] ? $::env(XTALK_SPEF) : ""}]
 set inputs [concat $::env(LEF_FILES) $::env(LIB_FILES) $::env(SDC_FILE) $::env(RESULTS)/final.def \
-  $::env(PLATFORM_DIR)/rcx_patterns.rules scripts/xtalk_spef.py]
+  $::env(PLATFORM_DIR)/rcx_patterns.rules scripts/xtalk_spef.py $spef_source]
 set missing {}
 foreach file $inputs {
   if {![file exists $file]} {
@@ -29,9 +30,13 @@ if {[llength $missing]} {
 puts "xtalk: $run with coupling x$scale, $check check"
 
 # Time the final layout as the flow does, on a copy of the extraction with the coupling scaled
+# XTALK_SPEF names another extraction of the same layout, such as sign-off's, to scale in place of the flow's.
 file mkdir $::env(REPORT_DIR)
 set ::env(PARASITICS_FILTER) [list $::env(PYTHON_EXE) scripts/xtalk_spef.py --scale $scale \
   --table $::env(REPORT_DIR)/nets.tsv]
+if {$spef_source ne ""} {
+  lappend ::env(PARASITICS_FILTER) --parasitics $spef_source
+}
 if {[catch {source flow/scripts/timing.tcl} error]} {
   puts "FAIL $run/timing: $error"
   exit 2
