@@ -1129,6 +1129,70 @@ None of the constraints (``constraints/*.sdc``) limits the slew on clock paths (
 -clock_path``), so the clock-slew script is not needed, and the project has none. Sign-off still checks the slew
 at the register clock pins itself.
 
+Crosstalk bound
+---------------
+
+Neither the flow's final timing nor sign-off models the delay that a switching neighbour adds or removes through
+coupling capacitance. ``make xtalk`` bounds it on every final layout (``llc_bank``, ``llc_tag``, ``llc_slice``,
+``llc_tag_eco`` and ``llc_slice_eco``) and on the flat design, in both modes. Every coupling capacitor of the
+extraction is doubled at SS, where setup is judged, and removed at FF, where hold is judged. A factor of 2 stands
+for a neighbour that switches the other way at the same time, and 0 for one that switches the same way. A run
+passes only when no endpoint has negative slack.
+
+A level is timed by ``flow/scripts/timing.tcl`` in the session that the flow's final timing uses: OpenROAD with
+the copied sequential libraries for the base levels, and the layout tool with the kit's libraries for the ECO
+levels, as the ECO stages run it. The script extracts the layout as usual. ``scripts/xtalk_spef.py`` then writes
+a copy of that SPEF with every ``*CAP`` entry between two nodes scaled and each net's ``*D_NET`` total changed by
+the same amount, and the copy is timed in its place (``PARASITICS_FILTER``). The flat design reads each level's
+``final.spef`` through the same scaler. The scaler stops with exit 2 on a line that it cannot read, on a net whose
+declared total differs from the sum of its capacitors by more than the extraction's rounding, and on a net
+without ``*END``.
+
+Each run writes its reports to ``build/xtalk/LEVEL/MODE-CORNER/`` (``build/xtalk/flat/MODE-CORNER/`` for the flat
+design), and ``make xtalk`` ends with a table of every run. A missing input stops a level's run with exit 2. A run
+otherwise fails when an endpoint has negative slack, when the timer's count of violating endpoints differs from the
+listed paths, when a net on a listed path has no length or coupling figure, when no endpoint is timed, or, on a
+level, when a driver with a load has no parasitics. A flat run also fails on the flat timing's own four items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report
+     - Content
+   * - ``xtalk_summary.txt``
+     - Check, coupling scale, WNS, TNS, failing and timed endpoints, verdict, and the ten worst paths with the
+       longest net of each
+   * - ``failing_paths.tsv``
+     - One row per net of each failing path (the worst path of each failing endpoint): slack, start and end point,
+       net, routed length (um), coupling share of the net's extracted capacitance, total capacitance (fF) and the
+       worst slew at the load pin (ps) under the scaled coupling
+   * - ``nets.tsv``, ``lengths.csv``
+     - Coupling and total capacitance of every net before scaling, and the routed length of every net
+   * - ``final_MODE_CORNER_*.txt``
+     - The final timing's usual reports, on the scaled copy (levels only)
+
+``make xtalk-calibration`` runs the same targets with a scale of 1 into ``build/xtalk_calibration/``. Each run's
+timing summary must then equal the flow's final summary of that level, mode and corner line for line, and each
+flat run the summary of the last ``make flat-timing``. ``make xtalk-fails`` shows that the check fails. It times
+the bank with its coupling inflated twenty times and with 300 ps of hold margin asked for
+(``tests/cases/xtalk_bad``), and both must fail. A run on a missing layout must stop with exit 2, and the scaler
+must refuse three faulty SPEF files.
+
+The bound is simple, so you should read its limits with its figures. It takes every neighbour as switching at the
+worst moment, with no timing windows, so it is pessimistic on logic whose neighbours cannot switch together. The
+clock nets are scaled too, so launch and capture clocks move in the same direction. No glitch analysis is made.
+The base levels are bounded on OpenROAD's extraction, which gives the same capacitance per net as sign-off's. The
+ECO levels and the flat design are bounded on the layout tool's extraction, which carries less coupling (on the
+ECO tag partition 9.7 pF of 41.6 pF, against 17.6 pF of 38.0 pF in sign-off's), so their bound is weaker.
+``make xtalk XTALK_PARASITICS=signoff`` scales sign-off's own extraction of every level instead
+(``build/signoff/LEVEL/parasitics/SS.spef`` and ``FF.spef``, or the folder that ``XTALK_SIGNOFF_DIR`` names),
+with its reports in ``build/xtalk_signoff/``. The calibration does not apply to that variant.
+
+The figures of runs xtalk-1 (the flow's parasitics) and xtalk-2 (sign-off's) on the release 1.1 layouts, with the
+calibration and the failing cases, are in the run record *Crosstalk bound on the release 1.1 layouts*. The bound
+fails there on the bank, the tag partition, the top and the flat design, mainly on long bus wires whose
+capacitance is more than three quarters coupling.
+
 Final layout targets
 --------------------
 
