@@ -231,3 +231,13 @@ metal-5,llc_slice_metal,metal,metal-4 with far reads repeated by spare inverter 
 metal-6,llc_slice_metal,metal,metal-5 with one far term at the AXI4-Lite end (21 spares; 51 nets rerouted),-382.6,not kept,11.7,not kept,0,not kept,122276.0,not kept,metal_eco.rst
 metal-7,llc_slice_metal,metal,copy of spare-5's top; breakable sites and a cone mapped for speed (20 spares; 48 nets rerouted),16.1,0.0,9.7,not kept,0,not kept,122276.0,not kept,metal_eco.rst
 metal-8,llc_slice_metal,metal,make metal on spare-eco-1 (20 spares; 0 cells added removed resized or moved; 50 nets rerouted),19.0,0.0,7.9,not kept,0,5589.7,122276.0,75.5,metal_eco.rst
+xtalk-1,llc_bank,crosstalk bound,make THREADS=3 xtalk at ef25082 on clean-4's layouts (func: coupling x2 at SS for setup and x0 at FF for hold; 142 endpoints fail),-44.0,-1510.1,4.5,not run,not run,1939.2,17915.9,48.1,crosstalk.rst
+xtalk-1,llc_tag,crosstalk bound,same run (9 endpoints fail setup),-29.6,-199.7,4.7,not run,not run,5526.0,15049.4,46.3,crosstalk.rst
+xtalk-1,llc_slice,crosstalk bound,same run (2 endpoints fail setup and 1 hold),-28.3,-29.9,-12.0,not run,not run,5540.8,122276.0,75.4,crosstalk.rst
+xtalk-1,llc_tag_eco,crosstalk bound,same run on the layout tool's extraction (7 endpoints fail setup),-8.2,-40.9,10.0,not run,not run,5531.0,15049.4,46.4,crosstalk.rst
+xtalk-1,llc_slice_eco,crosstalk bound,same run on the layout tool's extraction (1 endpoint fails hold),28.9,0.0,-8.7,not run,not run,5553.6,122276.0,75.5,crosstalk.rst
+xtalk-1,all,crosstalk bound,same run: flat design on each level's final.spef (256 endpoints fail setup and 1 hold),-126.4,-7600.8,-3.9,not run,not run,not run,not run,not run,crosstalk.rst
+xtalk-cal-1,all,crosstalk calibration,make THREADS=3 flat-timing and xtalk-calibration at ef25082 (24 of 24 summaries equal to the flow's final timing) and xtalk-fails (passed),not run,not run,not run,not run,not run,not run,not run,not run,crosstalk.rst
+xtalk-2,llc_tag_eco,crosstalk bound,make THREADS=3 xtalk XTALK_PARASITICS=signoff at b803fd4 on clean-4's sign-off extraction (23 endpoints fail setup; base levels as in xtalk-1),-42.8,-400.3,5.4,not run,not run,5531.0,15049.4,46.4,crosstalk.rst
+xtalk-2,llc_slice_eco,crosstalk bound,same run (3 endpoints fail setup and 1 hold),-40.9,-53.6,-12.9,not run,not run,5553.6,122276.0,75.5,crosstalk.rst
+xtalk-2,all,crosstalk bound,same run: flat design on sign-off's extraction (548 endpoints fail setup and 2 hold),-249.3,-34037.2,-10.0,not run,not run,not run,not run,not run,crosstalk.rst
