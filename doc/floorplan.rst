@@ -270,6 +270,13 @@ beside the slave's handshake flops, which lie in the north band over bank 3 and 
      - 6
      - ``u_request.*``, ``u_miss.*`` and ``u_return.*``, the hub's port registers and return path
 
+.. image:: images/llc_slice_spares.png
+   :width: 100%
+
+The picture shows the west half of the top of run spare-7 (``make llc_slice-spare-picture``, which writes it to
+``build/llc_slice/images/spares.png``): the tag partition and the first two banks in blue, the hub's cells in grey,
+and each cluster of spares in its own colour, the ``axi`` cluster in the north band over bank 1.
+
 A group is the smallest set from which a small change can be built. Its mix follows what the levels' netlists are
 made of: complex AND-OR gates, inverters and buffers are most of the logic, a tenth of the bank's cells are the ECC
 code's XOR gates, and flops are 14% of the bank's cells, a quarter of the tag partition's and a third of the

@@ -224,8 +224,6 @@ spare-4,llc_slice,final,9a1bb70 (tie nets renamed; spare flops on their register
 spare-5,llc_bank,final,ada2fcf,14.5,0.0,9.0,not kept,not kept,1963.4,17915.9,48.2,spare_cells.rst
 spare-5,llc_tag,final,ada2fcf,65.7,0.0,10.7,not kept,not kept,5572.3,15049.4,46.6,spare_cells.rst
 spare-5,llc_slice,final,ada2fcf,100.1,0.0,7.1,not kept,not kept,5578.0,122276.0,75.5,spare_cells.rst
-spare-eco-1,llc_tag_eco,eco,make eco on spare-5 (103 added; 9 removed; 0 resized or moved),55.6,0.0,10.9,not kept,not kept,5580.3,15049.4,46.7,spare_cells.rst
-spare-eco-1,llc_slice_eco,eco,make eco on spare-5 (100 added; 4 removed; 0 resized or moved),21.7,0.0,10.3,not kept,not kept,5589.7,122276.0,75.5,spare_cells.rst
 metal-4,llc_slice_metal,metal,first metal stage on a copy of spare-top-2's top (19 spares; 46 nets rerouted),-693.3,not kept,11.2,not kept,0,not kept,122276.0,not kept,metal_eco.rst
 metal-5,llc_slice_metal,metal,metal-4 with far reads repeated by spare inverter pairs (31 spares; 62 nets rerouted),-1230.2,not kept,11.6,not kept,0,not kept,122276.0,not kept,metal_eco.rst
 metal-6,llc_slice_metal,metal,metal-5 with one far term at the AXI4-Lite end (21 spares; 51 nets rerouted),-382.6,not kept,11.7,not kept,0,not kept,122276.0,not kept,metal_eco.rst
@@ -241,3 +239,10 @@ xtalk-cal-1,all,crosstalk calibration,make THREADS=3 flat-timing and xtalk-calib
 xtalk-2,llc_tag_eco,crosstalk bound,make THREADS=3 xtalk XTALK_PARASITICS=signoff at b803fd4 on clean-4's sign-off extraction (23 endpoints fail setup; base levels as in xtalk-1),-42.8,-400.3,5.4,not run,not run,5531.0,15049.4,46.4,crosstalk.rst
 xtalk-2,llc_slice_eco,crosstalk bound,same run (3 endpoints fail setup and 1 hold),-40.9,-53.6,-12.9,not run,not run,5553.6,122276.0,75.5,crosstalk.rst
 xtalk-2,all,crosstalk bound,same run: flat design on sign-off's extraction (548 endpoints fail setup and 2 hold),-249.3,-34037.2,-10.0,not run,not run,not run,not run,not run,crosstalk.rst
+so-spares-1,llc_tag,signoff,spare-5 layouts (stopped after the tag partition failed electrical on scan_out[0]; the bank passed),not kept,not kept,not kept,0,not run,not kept,15049.4,not kept,spare_cells.rst
+spare-6,llc_bank,final,fcb6a84,11.9,0.0,9.1,not kept,not kept,not kept,17915.9,not kept,spare_cells.rst
+spare-6,llc_tag,final,fcb6a84,72.0,0.0,10.0,not kept,not kept,not kept,15049.4,not kept,spare_cells.rst
+spare-6,llc_slice,final,fcb6a84,117.4,0.0,9.1,not kept,not kept,not kept,122276.0,not kept,spare_cells.rst
+spare-7,llc_slice,final,2b035a5 (registers axi band scheduler hub clusters; hold on div_phase),98.3,0.0,3.4,not kept,not kept,not kept,122276.0,not kept,spare_cells.rst
+spare-eco-1,llc_tag_eco,eco,make eco on spare-6 (69 added; 7 removed; 0 resized or moved),53.9,0.0,10.5,not kept,not kept,not kept,15049.4,not kept,spare_cells.rst
+spare-eco-1,llc_slice_eco,eco,make eco on spare-7 (129 added; 19 removed; 0 resized or moved),64.7,0.0,12.2,not kept,not kept,not kept,122276.0,not kept,spare_cells.rst

@@ -1,11 +1,11 @@
 Spare cells in the base layouts
 ===============================
 
-Runs spare-1 to spare-5 put spare cells into the base revision of every level (*Floorplan*, "Spare cells") and
+Runs spare-1 to spare-7 put spare cells into the base revision of every level (*Floorplan*, "Spare cells") and
 closed the three levels again, and spare-eco-1 made the ECO revision again on them with ``make eco``. Every run
 is the flow from placement on, in the build folder of the working tree, with the RTL and floorplans unchanged.
 The figures are the flow's final timing, which equals sign-off's (``runs/flow_vs_signoff.rst``); sign-off itself
-ran afterwards (run so-spares-1).
+ran afterwards (runs so-spares-1 and so-spares-2).
 
 Runs
 ----
@@ -35,64 +35,82 @@ the slave cluster's spare flops (67 of 68), whose scan output crosses from ``clk
 spare-5 (all, commit ada2fcf). Spare flops are dont_touch from the tie step on, except while the tree is built and
 the chains stitched again. Every level passes the final-layout check with all its spares.
 
-spare-eco-1. ``make eco`` on spare-5's layouts.
+so-spares-1 (sign-off of spare-5, stopped). The bank passed. The tag partition failed electrical: ``scan_out[0]``
+met logic with no buffer between. Placement repair had resized that port's buffer to BUFx2, and the clock tree
+stage's chain stitch kept a scan port's buffer only while it was still BUFx3, so it moved the port onto the last
+flop's output, which also drives logic. The spares had changed which flop ends chain 0. The stitch now keeps any
+buffer that drives the port alone.
+
+spare-6 (all, commit fcb6a84). Bank +11.9/+9.1 ps, tag +72.0/+10.0 ps, top +117.4/+9.1 ps.
+
+metal-8 and metal-9. The metal change c on the ECO top built from spare-5 needed an address decode at the slave's
+access registers, 550 um from the registers block, and drove it across on one spare BUFx4 (0.543 ns of slew, limit
+0.32 ns), since no spare lay between (*ECO revision*, "Metal stage").
+
+spare-7 (top, commit 2b035a5). The slave's cluster moves to the median of all its flops, in the middle of the north
+band (404, 141 um), and a ``band`` cluster goes to the median of its read-data registers, which legalization puts
+at the hub's top edge beside the registers block (217, 68 um). 459 spares in 27 groups. Setup +98.3 ps, hold +3.4
+ps at FF, on ``div_phase`` into ``u_divider.gate_enable``, whose hold the global routes read at 15.0 ps.
+
+spare-eco-1. ``make eco`` on spare-7's top and spare-6's partitions.
+
+so-spares-2. Sign-off of spare-6's partitions, spare-7's top and spare-eco-1 (below).
 
 Figures
 -------
 
-Setup at SS and hold at FF, mode ``func``, with release 1.1 (run clean-4) beside them.
+Setup at SS and hold at FF, mode ``func``, flow's final timing, with release 1.1 (run clean-4) beside them.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Release 1.1
-     - spare-5 and spare-eco-1
+     - spare-6, spare-7 and spare-eco-1
      - Spares
      - Instances
    * - ``llc_bank``
      - +9.5 / +9.2 ps
-     - +14.5 / +9.0 ps
+     - +11.9 / +9.1 ps
      - 192, with 42 ties
-     - 15,806
+     - 15,743
    * - ``llc_tag``
      - +70.5 / +10.3 ps
-     - +65.7 / +10.7 ps
+     - +72.0 / +10.0 ps
      - 476, with 106 ties
      - 34,052
    * - ``llc_slice``
      - +128.2 / +5.9 ps
-     - +100.1 / +7.1 ps
-     - 442, with 98 ties
-     - 32,275
+     - +98.3 / +3.4 ps
+     - 459, with 103 ties
+     - 32,278
    * - ``llc_tag`` ECO
      - +62.8 / +10.3 ps, 68 cells added
-     - +55.6 / +10.9 ps, 103 added, 9 removed, 0 resized or moved
+     - +53.9 / +10.5 ps, 69 added, 7 removed, 0 resized or moved
      -
-     - 34,146
+     - 34,114
    * - ``llc_slice`` ECO
      - +83.5 / +5.3 ps, 122 cells added
-     - +21.7 / +10.3 ps, 100 added, 4 removed, 0 resized or moved
+     - +64.7 / +12.2 ps, 129 added, 19 removed, 0 resized or moved
      -
-     - 32,371
+     - 32,388
 
-Hold improves at the top and in the tag partition and loses 0.2 ps in the bank. Setup gains in the bank and loses
-4.8 ps in the tag partition, 28.1 ps at the top and 61.8 ps on the ECO top, all against the flow's aim of 10 ps and
-the specification's 0:
+Setup gains in the partitions and loses 29.9 ps at the top and 18.8 ps on the ECO top, against the flow's aim of 10
+ps and the specification's 0. Hold improves on the ECO top and loses 0.1 to 0.3 ps in the partitions and 2.5 ps at
+the top:
 
-* The top's worst path is still the command bus from ``u_scheduler.cmd_buf[0]`` to bank 3, 600 um east. The
+* The top's worst setup path is still the command bus from ``u_scheduler.cmd_buf[0]`` to bank 3, 600 um east. The
   scheduler's cluster sits at the median of its registers (128, 60 um), among the logic that drives the bus.
-* The ECO top's worst path ends at ``u_scheduler.cmd_flip_b[7]``, which spare-5 placed in the north band at (214,
-  141 um), 76 um above its driver, an AND3x1 that the ECO's incremental routes leave with a 296 ps edge (168 ps of
-  delay). In release 1.1 that flop sat at (216, 52 um). Placement, not the spares themselves, moved it, and it was
-  not pinned down further.
+* The top's worst hold path is ``div_phase`` into ``u_divider.gate_enable``, +3.4 ps, which the global routes read
+  at +15.0 ps. Earlier runs on the same flow with other spare clusters ended at +7.1 and +9.1 ps, with the worst
+  hold on bank 0's return bus. The loss is the detailed routes' delay on this port path, which the flow's estimate
+  does not see, and it was not repaired further.
 
-The top carries 1,661 delay cells, against 1,322 in release 1.1, from the route stage's hold margin of 15 ps.
+The top carries 1,650 delay cells, against 1,322 in release 1.1, from the route stage's hold margin of 15 ps.
 
 Not done
 --------
 
-The bank's byte-enable inputs and the top's mesh inputs lose 4 to 9 ps of hold between the global routes and the
-extracted layout. The route stage's margin covers it at the top; the cause (the port budgets' reference register
-and the clock wires' estimate) was not followed further. The ECO top's setup loss is explained by one flop's place
-and was not repaired.
+The bank's byte-enable inputs, the top's mesh inputs and its ``div_phase`` input lose 4 to 12 ps of hold between the
+global routes and the extracted layout. The route stage's margin covers most of it at the top; the cause (the port
+budgets' reference register and the clock wires' estimate) was not followed further.

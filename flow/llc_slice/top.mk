@@ -16,6 +16,18 @@ $(llc_slice_grid_picture): $(BUILD)/llc_slice/final.def flow/scripts/picture_gri
 	  QT_QPA_PLATFORM=offscreen $(GUI_VIEWER) flow/scripts/picture_grid.tcl)
 	$(call run_step,llc_slice,grid_picture_colours,pngquant --force --speed 1 --output $@ 8 $@)
 
+# Picture of the top's spare cells
+# The window ends east of the slave's cluster in the north band. Each cluster has its colour and label.
+llc_slice_spare_picture := $(BUILD)/llc_slice/images/spares.png
+
+$(llc_slice_spare_picture): $(BUILD)/llc_slice/final.def flow/scripts/picture_spares.tcl flow/scripts/picture_colours.py
+	$(call run_step,llc_slice,spare_picture,env RESULTS=$(BUILD)/llc_slice PICTURE=$@ PICTURE_RESOLUTION=0.2 \
+	  PICTURE_EAST=460 $(llc_slice_spares) LEF_FILES="$(call level_lefs,llc_slice)" \
+	  PYTHON_EXE=$(PYTHON_EXE) QT_QPA_PLATFORM=offscreen $(GUI_VIEWER) flow/scripts/picture_spares.tcl)
+
+llc_slice-spare-picture: $(llc_slice_spare_picture)
+.PHONY: llc_slice-spare-picture
+
 llc_slice-grid-picture: $(llc_slice_grid_picture)
 llc_slice-routed-picture: llc_slice-grid-picture
 .PHONY: llc_slice-grid-picture
