@@ -51,14 +51,19 @@ metal_route_env = $(metal_env) $(llc_slice_route) METAL_SIGNAL_LAYERS=$(METAL_SI
   METAL_LONG_LAYERS=$(METAL_LONG_LAYERS)
 metal_view_env = $(call eco_view_env,llc_slice,$(1)) RESULTS=$(METAL_DIR)
 
+# Arrival and required times of every pin of the start layout, in the functional mode at the slow corner
+$(METAL_DIR)/start_timing.txt: $(METAL_START)/final.def $(METAL_START)/final.spef flow/metal/arrivals.tcl \
+  $(call level_sdc,llc_slice)
+	$(call run_step,llc_slice_metal,arrivals,env $(metal_env) SIGNOFF_MODE=func $(PNR) flow/metal/arrivals.tcl)
+
 # New logic of the changed registers, cut at nets of the start layout
 # The registers that change are those whose next state differs from the start revision's own synthesis.
 $(METAL_DIR)/cone/cone.v: $(METAL_DIR)/synth.v $(METAL_START)/synth.v $(METAL_START)/final.v $(METAL_START)/final.def \
-  flow/metal/cone.py flow/eco/cones.py
+  $(METAL_DIR)/start_timing.txt flow/metal/cone.py flow/eco/cones.py
 	@mkdir -p $(@D)
 	$(call run_step,llc_slice_metal,cone,$(PYTHON_EXE) flow/metal/cone.py --layout $(METAL_START)/final.v \
 	  --new $< --base $(METAL_START)/synth.v --def $(METAL_START)/final.def --libs $(metal_libs) --top llc_slice \
-	  --expect '$(METAL_REGISTERS)' --out $(@D))
+	  --timing $(METAL_DIR)/start_timing.txt --expect '$(METAL_REGISTERS)' --out $(@D))
 	@grep -E '^(changed_endpoints|start_differs|patches) [0-9]+$$' $(@D)/cone_report.txt
 
 # Map the cone and the far inputs' terms onto the spare masters
@@ -69,7 +74,8 @@ $(METAL_DIR)/cone/cone_mapped.v: $(METAL_DIR)/cone/cone.v tools/spare_map.tcl
 	  CONE_SDC=$(@D)/cone.sdc $(SPARE_MAP))
 	@if test -s $(@D)/far.v; then \
 	  echo "llc_slice_metal: spare_map_far"; \
-	  env $(metal_map_env) CONE_FILE=$(@D)/far.v CONE_TOP=metal_far OUT_FILE=$(@D)/far_mapped.v $(SPARE_MAP) \
+	  env $(metal_map_env) CONE_FILE=$(@D)/far.v CONE_TOP=metal_far OUT_FILE=$(@D)/far_mapped.v \
+	    CONE_SDC=$(@D)/far.sdc $(SPARE_MAP) \
 	    > $(METAL_DIR)/logs/spare_map_far.log 2>&1 || \
 	    { tail -n 30 $(METAL_DIR)/logs/spare_map_far.log; echo "llc_slice_metal: spare_map_far failed"; exit 1; }; \
 	fi

@@ -294,6 +294,25 @@ def check_exhaustive(new, patched, cells, points, held, most_leaves):
     return differ, wide, largest
 
 
+# Start timing
+
+def read_timing(path):
+    """Arrival and required times in ps of pins (instance/pin) and ports"""
+    arrivals = {}
+    requireds = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            name, arrival, required = line.split()
+            arrivals[name] = float(arrival)
+            if required != "-":
+                requireds[name] = float(required)
+    if not arrivals:
+        sys.exit(f"metal_cone: {path} times no pin")
+    return arrivals, requireds
+
+
 # Positions from a DEF
 
 def read_positions(path):
@@ -397,8 +416,12 @@ def main():
     parser.add_argument("--fanout-limit", type=int, default=4000)
     parser.add_argument("--most-leaves", type=int, default=24)
     parser.add_argument("--near", type=float, default=300.0, help="um from the changed registers of a near layout net")
+    parser.add_argument("--reach", type=float, default=60.0,
+                        help="um from the changed registers within which layout nets are chosen by arrival")
+    parser.add_argument("--timing", required=True, help="arrival and required times of the start layout's pins")
     parser.add_argument("--period", type=float, default=1250.0, help="ps, the clock period that the cone is timed at")
-    parser.add_argument("--far-delay", type=float, default=500.0, help="ps, the arrival of a far term at the cone")
+    parser.add_argument("--wire-delay", type=float, default=0.75, help="ps per um of a new branch or repeated wire")
+    parser.add_argument("--gate-delay", type=float, default=50.0, help="ps of one level of spare gates")
     parser.add_argument("--breakable-behind", type=int, default=16,
                         help="most unchanged endpoints behind a site for it to break some of them")
     parser.add_argument("--most-broken", type=int, default=4, help="most unchanged endpoints that one site may break")
@@ -415,8 +438,9 @@ def main():
     for netlist in (layout, new, base):
         netlist.index(cells)
     positions, masters = read_positions(args.def_file)
+    arrivals, requireds = read_timing(args.timing)
     say(f"{len(cells)} cells, layout {len(layout.instances)} and new {len(new.instances)} instances, "
-        f"{len(positions)} placed")
+        f"{len(positions)} placed, {len(arrivals)} pins timed")
     new_registers = sorted(name for name, (master, _) in new.instances.items()
                            if master != "=" and cones.is_sequential(cells, master) and name not in layout.instances)
     if new_registers:
@@ -729,6 +753,29 @@ def main():
             return float("inf")
         return min(length(p, place) for p in places)
 
+    # Estimate when a layout net's value reaches a place
+    # A new branch leaves the net at the timed pin that gives the earliest estimate, and its wire adds a fixed delay
+    # per micron. A net without a timed pin counts as the latest of all.
+    # Copies of a value within reach of the changed registers are chosen by this estimate. Copies beyond it come
+    # after them, nearest first: their branch would be long enough to need a repeater, and a driver sized for its
+    # own loads would slow them too.
+    def tap_cost(net):
+        if distance(net) <= args.reach * 1000:
+            return (0, arrival_at(net))
+        return (1, distance(net))
+
+    def arrival_at(net, place=centre):
+        pins = list(layout.loads.get(net, []))
+        source = layout.driver.get(net)
+        if source:
+            pins.append(source)
+        estimates = [arrivals[f"{name}/{pin}"] + args.wire_delay * length(positions[name], place) / 1000
+                     for name, pin in pins
+                     if name != "port" and name in positions and f"{name}/{pin}" in arrivals]
+        if source and source[0] == "port" and net in arrivals:
+            estimates.append(arrivals[net])
+        return min(estimates) if estimates else float("inf")
+
     # Find the wide AND terms of the new logic
     # A new net that is an AND of register outputs and ports, or its complement, such as a register write decode,
     # is built from the layout nets near the changed registers that give part of it (a buffered copy of one input,
@@ -866,11 +913,11 @@ def main():
                 if part and all(literals.get(k) == v for k, v in part.items()):
                     parts.append((candidate, complement, part))
 
-        def cover(uncovered, allowed):
+        def cover(uncovered, allowed, cost):
             chosen_parts = []
             while uncovered:
-                best = max((item for item in parts if allowed(item[0])),
-                           key=lambda item: (len(set(item[2]) & uncovered), -distance(item[0]), not item[1]),
+                best = min((item for item in parts if allowed(item[0])),
+                           key=lambda item: (-len(set(item[2]) & uncovered), cost(item[0]), item[1]),
                            default=None)
                 if best is None or not set(best[2]) & uncovered:
                     break
@@ -878,8 +925,8 @@ def main():
                 uncovered = uncovered - set(best[2])
             return chosen_parts, uncovered
 
-        near_parts, uncovered = cover(set(literals), lambda n: distance(n) <= near)
-        far_parts, uncovered = cover(uncovered, lambda n: True)
+        near_parts, uncovered = cover(set(literals), lambda n: distance(n) <= near, tap_cost)
+        far_parts, uncovered = cover(uncovered, lambda n: True, distance)
         if uncovered:
             sys.exit(f"metal_cone: inputs {sorted(uncovered)[:3]} of AND term {net} are on no layout net")
         groups = defaultdict(list)
@@ -903,8 +950,8 @@ def main():
             f"{sum(len(p) for _, _, p in near_parts)}, {len(far_parts)} far ones the rest, in "
             f"{len(group_names)} far terms")
 
-    # Read each cut from the layout net with a pin nearest the changed registers
-    taps = {net: min(equals, key=lambda item: (distance(item[0]), item[1], item[0])) for net, equals in cuts.items()}
+    # Read each cut from the layout net whose value reaches the changed registers first
+    taps = {net: min(equals, key=lambda item: (tap_cost(item[0]), item[1], item[0])) for net, equals in cuts.items()}
 
     # List the spare masters that can take logic
     # Tie cells give constants and spare flops state, so neither is offered to the mapping.
@@ -973,16 +1020,44 @@ def main():
     with open(os.path.join(args.out, "cone.v"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
-    # Time the far terms as late inputs of the cone
-    # They cross the top on one long wire, so the mapping should read them near the cone's outputs.
+    # Time the cone by the start layout's arrival and required times
+    # Each input arrives when its layout net reaches the changed registers, so the mapping reads the latest inputs
+    # nearest the outputs. A far term arrives after its latest input has reached its cluster, a balanced tree of
+    # spare gates and the repeated wire from there. Each output is required by the earliest of its loads, less the
+    # wire to them.
+    def late_inputs(inputs, place):
+        return max(arrival_at(layout_net, place) for layout_net, _ in inputs)
+
+    timing_lines = [f"set_input_delay -clock cone {arrival_at(port_entry['layout']):.1f} [get_ports {port}]"
+                    for port, port_entry in ports_in.items() if arrival_at(port_entry["layout"]) < float("inf")]
+    untimed = [port for port, port_entry in ports_in.items() if arrival_at(port_entry["layout"]) == float("inf")]
+    far_arrival = {}
+    for group, cluster, inputs in far_groups:
+        levels = (len(inputs) - 1).bit_length() + 1
+        far_arrival[group] = late_inputs(inputs, cluster_centre[cluster]) + args.gate_delay * levels + \
+            args.wire_delay * length(cluster_centre[cluster], centre) / 1000
+        if far_arrival[group] < float("inf"):
+            timing_lines.append(f"set_input_delay -clock cone {far_arrival[group]:.1f} [get_ports {group}]")
+        else:
+            untimed.append(group)
+    for port, entry in ports_out.items():
+        loads = [(name, pin) for name, pin in work.loads.get(entry["net"], [])
+                 if name in positions and f"{name}/{pin}" in requireds]
+        if not loads:
+            untimed.append(port)
+            continue
+        required = min(requireds[f"{name}/{pin}"] - args.wire_delay * length(positions[name], centre) / 1000
+                       for name, pin in loads)
+        entry["required"] = round(required, 1)
+        timing_lines.append(f"set_output_delay -clock cone {args.period - required:.1f} [get_ports {port}]")
+    for port in untimed:
+        say(f"cone port {port} has no timed pin in the start layout and is left unconstrained")
     with open(os.path.join(args.out, "cone.sdc"), "w") as handle:
-        if far_groups:
-            handle.write("# Generated by flow/metal/cone.py: far terms arrive late at the cone\n")
-            handle.write(f"create_clock -name cone -period {args.period}\n")
-            handle.write(f"set_input_delay -clock cone 0 [get_ports tap_*]\n")
-            for group, _, _ in far_groups:
-                handle.write(f"set_input_delay -clock cone {args.far_delay} [get_ports {group}]\n")
-            handle.write("set_output_delay -clock cone 0 [get_ports patch_*]\n")
+        handle.write("# Generated by flow/metal/cone.py from the start layout's timing\n")
+        handle.write(f"create_clock -name cone -period {args.period}\n")
+        handle.write("\n".join(timing_lines) + "\n")
+    for group, arrival in far_arrival.items():
+        say(f"far term {group} is timed to reach the cone at {arrival:.0f} ps")
 
     # Write the far inputs' terms as a cone of their own, mapped and placed apart
     far_inputs = {}
@@ -1006,6 +1081,18 @@ def main():
     far_lines.append("endmodule")
     with open(os.path.join(args.out, "far.v"), "w") as handle:
         handle.write("\n".join(far_lines) + "\n" if far_groups else "")
+
+    # Time the far terms' inputs by their arrival at the cluster that combines them
+    with open(os.path.join(args.out, "far.sdc"), "w") as handle:
+        if far_groups:
+            handle.write("# Generated by flow/metal/cone.py from the start layout's timing\n")
+            handle.write(f"create_clock -name cone -period {args.period}\n")
+            for layout_net, entry in far_inputs.items():
+                arrival = arrival_at(layout_net, cluster_centre[entry["cluster"]])
+                if arrival < float("inf"):
+                    handle.write(f"set_input_delay -clock cone {arrival:.1f} [get_ports {entry['port']}]\n")
+            for group, _, _ in far_groups:
+                handle.write(f"set_output_delay -clock cone 0 [get_ports {group}]\n")
 
     # Write the cone's connections and report
     description = {
