@@ -81,11 +81,12 @@ $(METAL_DIR)/cone/cone_mapped.v: $(METAL_DIR)/cone/cone.v tools/spare_map.tcl
 	fi
 
 # Assign the mapped gates to spares and write the patch
-$(METAL_DIR)/metal_patch.tcl: $(METAL_DIR)/cone/cone_mapped.v flow/metal/spares.py flow/metal/cone.py
+$(METAL_DIR)/metal_patch.tcl: $(METAL_DIR)/cone/cone_mapped.v $(METAL_DIR)/start_timing.txt flow/metal/spares.py \
+  flow/metal/cone.py
 	@mkdir -p $(METAL_DIR)/reports
 	$(call run_step,llc_slice_metal,spares,$(PYTHON_EXE) flow/metal/spares.py --cone $(METAL_DIR)/cone \
 	  --layout $(METAL_START)/final.v --new $(METAL_DIR)/synth.v --def $(METAL_START)/final.def --libs $(metal_libs) \
-	  --top llc_slice --patch $@ --report $(METAL_DIR)/reports/metal_spares.txt)
+	  --timing $(METAL_DIR)/start_timing.txt --top llc_slice --patch $@ --report $(METAL_DIR)/reports/metal_spares.txt)
 	@grep -E '^(spares_used|spares_borrowed|nets_touched|proved_endpoints) ' $(METAL_DIR)/reports/metal_spares.txt
 
 # Wire the spares on the start layout and take up the touched nets' wires
@@ -171,6 +172,7 @@ metal-check-fails: $(METAL_DIR)/cone/cone_mapped.v $(METAL_DIR)/metal_patched.de
 	  { echo "metal-check-fails: the mapped cone has no NAND2 to turn"; exit 1; }
 	@if $(PYTHON_EXE) flow/metal/spares.py --cone $(METAL_BAD)/cone --layout $(METAL_START)/final.v \
 	  --new $(METAL_DIR)/synth.v --def $(METAL_START)/final.def --libs $(metal_libs) --top llc_slice \
+	  --timing $(METAL_DIR)/start_timing.txt \
 	  --patch $(METAL_BAD)/metal_patch.tcl --report $(METAL_BAD)/metal_spares.txt > $(METAL_BAD)/spares.log 2>&1; then \
 	  echo "metal-check-fails: the patch check passed a wrong gate, see $(METAL_BAD)/spares.log"; exit 1; \
 	fi

@@ -40,6 +40,9 @@ def main():
                         help="um from a read net's nearest pin to its readers beyond which a spare repeats it")
     parser.add_argument("--repeaters", nargs="*", default=["BUFx4_ASAP7_75t_R", "BUFx2_ASAP7_75t_R"])
     parser.add_argument("--inverter", default="INVx2_ASAP7_75t_R")
+    parser.add_argument("--timing", required=True, help="arrival and required times of the start layout's pins")
+    parser.add_argument("--strong", nargs="*", default=["INVx2_ASAP7_75t_R", "BUFx4_ASAP7_75t_R"],
+                        help="spare masters that may drive several loads of a patched net")
     args = parser.parse_args()
     started = time.time()
     held = {item.split("=")[0]: int(item.split("=")[1]) for item in args.hold}
@@ -53,6 +56,7 @@ def main():
     new = cones.Netlist(args.new, args.top)
     new.index(cells)
     positions, masters = metal_cone.read_positions(args.def_file)
+    _, requireds = metal_cone.read_timing(args.timing)
 
     # Read the mapped cones and name their nets in the layout
     # Inputs read the layout nets, outputs drive the patched nets, the far terms join the two cones, and the gates'
@@ -150,9 +154,27 @@ def main():
             if len({cone["far_groups"][g] for g in feeds[name]}) > 1:
                 say(f"far gate {name} feeds terms of several clusters; it goes to {cluster}")
 
+    # List the layout pins of each patched net
+    # A patched net keeps the loads of its layout net and takes the pins that move onto it.
+    pin_moves = [list(move) for move in cone["pin_moves"]]
+    patched_loads = {}
+    for entry in cone["outputs"].values():
+        loads = [tuple(load) for load in layout.loads.get(entry["net"], []) if load[0] != "port"]
+        loads = [load for load in loads if not any(load == (name, pin) for name, pin, _, _ in pin_moves)]
+        loads += [(name, pin) for name, pin, _, target in pin_moves if target == entry["net"]]
+        patched_loads[entry["net"]] = loads
+
+    def required_at(load):
+        return requireds.get(f"{load[0]}/{load[1]}", float("inf"))
+
     # Place each gate where its layout nets are
-    # A layout net counts by the pins of its cells, a gate that sees only other gates by theirs, over a few passes.
+    # A layout net counts by the pin of its cells nearest the changed registers' cluster, a patched net by its most
+    # critical load, and a gate that sees only other gates by theirs, over a few passes.
     def net_place(net):
+        if net in patched_loads:
+            placed = [load for load in patched_loads[net] if load[0] in positions]
+            if placed:
+                return positions[min(placed, key=lambda load: (required_at(load), load))[0]]
         names = [n for n, _ in layout.loads.get(net, []) if n in positions]
         source = layout.driver.get(net)
         if source and source[0] in positions:
@@ -167,7 +189,7 @@ def main():
             places = []
             for pin, net in pins.items():
                 layout_net = net_of[net]
-                if layout_net in layout.driver or layout_net in layout.loads:
+                if layout_net in layout.driver or layout_net in layout.loads or layout_net in patched_loads:
                     place = net_place(layout_net)
                     if place is not None:
                         places.append(place)
@@ -178,6 +200,13 @@ def main():
                 targets[name] = (sum(p[0] for p in places) / len(places), sum(p[1] for p in places) / len(places))
     for name in gates:
         targets.setdefault(name, cluster_centre[ranking[name][0]])
+
+    # Rank the clusters for each gate of the cone by its place
+    # The gates that read the latest inputs or drive the patched nets sit beside those pins, which may be nearer
+    # another cluster than the one nearest the changed registers.
+    for name in gates:
+        if name.startswith("cone/"):
+            ranking[name] = sorted(clusters, key=lambda c: (length(cluster_centre[c], targets[name]), c))
 
     # Take for each gate the nearest free spare of its master
     # The nearest cluster is tried first, and the next ones only where it has no such spare left.
@@ -210,10 +239,59 @@ def main():
         unused = set(spares[spare]["inputs"]) - set(pins)
         if unused:
             sys.exit(f"metal_spares: gate {name} leaves inputs {' '.join(sorted(unused))} of {spare} on its tie")
+
+    # Give each weak driver of a patched net one load
+    # A spare gate of unit drive that drives a patched net keeps only the load with the least required time, such as
+    # the root of a select tree. A spare buffer beside it drives the other loads, which have the slack for one more
+    # stage.
+    taken = set(assignment.values())
+    splits = []
+
+    def free_near(masters_wanted, place):
+        free = [s for s in spares if spares[s]["free"] and spares[s]["master"] in masters_wanted and s not in taken]
+        return min(free, key=lambda s: (length(spares[s]["place"], place), s)) if free else None
+
+    for port, entry in sorted(cone["outputs"].items()):
+        net = entry["net"]
+        driver = [spare for spare, pin, pin_net, tie in spare_pins if pin_net == net and tie is None]
+        if len(driver) != 1:
+            sys.exit(f"metal_spares: patched net {net} has {len(driver)} spare drivers")
+        driver = driver[0]
+        readers = [(spare, pin) for spare, pin, pin_net, tie in spare_pins if pin_net == net and tie is not None]
+        loads = patched_loads[net]
+        if spares[driver]["master"] in args.strong or not loads or len(loads) + len(readers) <= 1:
+            continue
+        critical = min(loads, key=lambda load: (required_at(load), load))
+        buffer = free_near(args.repeaters[:1], spares[driver]["place"])
+        if buffer is None:
+            sys.exit(f"metal_spares: no free {args.repeaters[0]} is left to take the loads of {net} from {driver}")
+        taken.add(buffer)
+        assignment[f"split_{buffer}"] = buffer
+        split = f"metal_split_{len(splits)}"
+        info = cells[spares[buffer]["master"]]["pins"]
+        (input_pin,) = [p for p, i in info.items() if i["direction"] == "input"]
+        (output_pin,) = [p for p, i in info.items() if i["direction"] == "output"]
+        spare_pins.append((buffer, input_pin, net, spares[buffer]["inputs"][input_pin]))
+        spare_pins.append((buffer, output_pin, split, None))
+        others = [load for load in loads if load != critical]
+        for move in pin_moves:
+            if move[3] == net and (move[0], move[1]) != critical:
+                move[3] = split
+        for name, pin in others:
+            if not any((move[0], move[1]) == (name, pin) for move in pin_moves):
+                pin_moves.append([name, pin, net, split])
+        for index, (spare, pin, pin_net, tie) in enumerate(spare_pins):
+            if pin_net == net and tie is not None and spare != buffer:
+                spare_pins[index] = (spare, pin, split, tie)
+        patched_loads[split] = others
+        patched_loads[net] = [critical]
+        splits.append((net, driver, critical, buffer, split, len(others) + len(readers)))
+        say(f"{net}: {driver} ({spares[driver]['master']}) keeps {critical[0]}/{critical[1]}, "
+            f"{buffer} takes the other {len(others) + len(readers)} loads on {split}")
+
     # Repeat the layout nets that are read far from their nearest pin
     # Such a net would get a long branch on a driver sized for its own loads. A spare buffer beside that pin, from
     # the cluster nearest it, drives the long wire instead, or a pair of spare inverters where no buffer is left.
-    taken = set(assignment.values())
     readers = defaultdict(list)
     drivers = {}
     for index, (spare, pin, net, tie) in enumerate(spare_pins):
@@ -281,7 +359,6 @@ def main():
             assignment[f"repeat_{spare}"] = spare
 
     driver_cuts = cone["driver_cuts"]
-    pin_moves = cone["pin_moves"]
     new_nets = sorted({net for _, _, net, _ in spare_pins if net not in layout.driver and net not in layout.loads})
 
     # Check the patched layout against the new netlist
@@ -349,6 +426,7 @@ def main():
         handle.write(f"changed_endpoints {len(cone['changed'])}\nrepatched_endpoints {len(refixed)}\n")
         handle.write(f"spares_used {len(used_spares)}\n")
         handle.write(f"spares_borrowed {len(borrowed)}\nnearest_cluster {ranked[0]}\nrepeated_nets {len(repeaters)}\n")
+        handle.write(f"split_nets {len(splits)}\n")
         handle.write(f"driver_cuts {len(driver_cuts)}\npin_moves {len(pin_moves)}\nnew_nets {len(new_nets)}\n")
         handle.write(f"nets_touched {len(touched)}\n")
         handle.write(f"checked_endpoints {compared}\nrandom_mismatches {len(differ)}\n")
@@ -363,6 +441,9 @@ def main():
         handle.write("# repeated nets: layout net, new net, spares, um from the readers to its nearest pin\n")
         for net, far, chain, distance in repeaters:
             handle.write(f"repeated {net} {far} {' '.join(chain)} {distance:.0f}\n")
+        handle.write("# patched nets split: net, driver, load that it keeps, buffer, net and count of the others\n")
+        for net, driver, critical, buffer, split, count in splits:
+            handle.write(f"split {net} {driver} {critical[0]}/{critical[1]} {buffer} {split} {count}\n")
         handle.write("# spares taken from another cluster: gate, master, spare, cluster\n")
         for name, master, choice, cluster in borrowed:
             handle.write(f"borrowed {name} {master} {choice} {cluster}\n")
