@@ -22,8 +22,8 @@ unset_dont_use $::env(MAP_BUFFER)
 puts "spare map: [llength $spare_masters] spare masters and $::env(MAP_BUFFER), every other cell barred"
 
 # Map the cone
-# Without constraints the build aims at area, which is the count of spares used here. Constraints that time late
-# inputs make it aim at speed, so that those inputs are read near the outputs.
+# The cone's constraints carry the start layout's arrival and required times, so the build aims at speed and reads
+# the latest inputs nearest the outputs. Without constraints it aims at area, which is the count of spares used here.
 read_rtl -top $top $::env(CONE_FILE)
 if {[info exists ::env(CONE_SDC)] && [file size $::env(CONE_SDC)] > 0} {
   read_sdc -read_dir [file dirname $::env(CONE_SDC)] $::env(CONE_SDC)
