@@ -37,10 +37,13 @@ llc_slice-metal-cones: llc_slice-metal-synth
 
 # Settings of the metal stage
 # Only the error log may change. The spares are regular-Vt cells, so the mapping reads that flavour alone, and the
-# rerouted nets keep to the top's signal layers.
+# rerouted nets keep to the top's signal layers. They keep twice the least spacing, as the clock tree's rule does,
+# and the nets that cross the top four times on M6 and M7.
 METAL_REGISTERS := u_registers\.error_.*
 METAL_SIGNAL_LAYERS := M2-M7
 METAL_LONG_LAYERS := M6-M7
+METAL_SPACING := M2:M7 *2
+METAL_LONG_SPACING := M2:M5 *2 M6:M7 *4
 METAL_MAP_BUFFER := BUFx2_ASAP7_75t_R
 METAL_START := $(call eco_dir,llc_slice)
 metal_libs = $(call corner_libs,SS) $(call eco_paths,$(call macro_libs,llc_slice,slow))
@@ -48,7 +51,8 @@ metal_spare_libs = $(filter %_RVT_SS_nldm_211120.lib.gz %_RVT_SS_nldm_220122.lib
 metal_env = $(call eco_view_env,llc_slice,slow) RESULTS=$(METAL_DIR) BASE_RESULTS=$(METAL_START) \
   FAST_LIB_FILES="$(call eco_libs,llc_slice,fast)"
 metal_route_env = $(metal_env) $(llc_slice_route) METAL_SIGNAL_LAYERS=$(METAL_SIGNAL_LAYERS) \
-  METAL_LONG_LAYERS=$(METAL_LONG_LAYERS)
+  METAL_LONG_LAYERS=$(METAL_LONG_LAYERS) METAL_SPACING="$(METAL_SPACING)" \
+  METAL_LONG_SPACING="$(METAL_LONG_SPACING)"
 metal_view_env = $(call eco_view_env,llc_slice,$(1)) RESULTS=$(METAL_DIR)
 
 # Arrival and required times of every pin of the start layout, in the functional mode at the slow corner

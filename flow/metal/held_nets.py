@@ -256,9 +256,27 @@ def hold(args):
     say(f"{held_count} nets held as special wiring, {len(touched)} left to route, in {args.out}")
 
 
+def rule_blocks(lines):
+    """Text of each nondefault rule of a DEF, and where the section starts and ends"""
+    blocks = {}
+    start = next((i for i, line in enumerate(lines) if line.startswith("NONDEFAULTRULES")), None)
+    if start is None:
+        return blocks, None, None
+    end = next(i for i, line in enumerate(lines) if line.startswith("END NONDEFAULTRULES"))
+    rule = None
+    for line in lines[start + 1:end]:
+        words = line.split()
+        if words[:1] == ["-"]:
+            rule = words[1]
+            blocks[rule] = []
+        if rule:
+            blocks[rule].append(line)
+    return blocks, start, end
+
+
 def splice(args):
     lines, start, end, nets, _ = read_def(args.start)
-    _, _, _, routed, routed_order = read_def(args.routed)
+    routed_lines, _, _, routed, routed_order = read_def(args.routed)
     _, _, _, patched, patched_order = read_def(args.patched)
     touched = read_names(args.touched)
     widths, vias = lef_widths(args.lef)
@@ -280,6 +298,29 @@ def splice(args):
     extra = sorted(set(routed_order) - set(touched))
     if extra:
         sys.exit(f"held_nets: {args.routed} routes nets that the patch does not touch: {' '.join(extra[:5])}")
+
+    # Define the routing rules of the routed nets that the start layout lacks
+    # The touched nets were routed under a spacing rule, which the final layout keeps with them.
+    start_rules, rules_start, rules_end = rule_blocks(lines)
+    routed_rules, _, _ = rule_blocks(routed_lines)
+    used = {match.group(1) for name in touched
+            for match in [re.search(r"\+ NONDEFAULTRULE (\S+)", " ".join(routed[name]).partition(" + ROUTED ")[0])]
+            if match}
+    added_rules = sorted(used - set(start_rules))
+    for rule in added_rules:
+        if rule not in routed_rules:
+            sys.exit(f"held_nets: rule {rule} of the routed nets is defined in neither layout")
+    if added_rules:
+        if rules_start is None:
+            sys.exit("held_nets: the start layout has no NONDEFAULTRULES section to add the routed nets' rules to")
+        definitions = [line for rule in added_rules for line in routed_rules[rule]]
+        count = len(start_rules) + len(added_rules)
+        lines = lines[:rules_start] + [f"NONDEFAULTRULES {count} ;"] + lines[rules_start + 1:rules_end] + \
+            definitions + lines[rules_end:]
+        shift = len(definitions)
+        start += shift
+        end += shift
+        say(f"rules {' '.join(added_rules)} of the routed nets added to the start layout's")
 
     # Put the routed nets into the start layout, in the order of the patched layout
     out_nets = []

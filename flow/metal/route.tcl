@@ -20,14 +20,28 @@ foreach net [$block getNets] {
 puts "metal: $open_nets nets to route, the rest held"
 
 # Route the touched nets on the level's layers
-# The nets that the spare repeaters drive across the top keep to its upper layers, whose wires have the least
-# resistance.
+# The nets that cross the top keep to its upper layers, whose wires have the least resistance: those that the spare
+# repeaters drive, and those read far from any spare that could repeat them.
 set_routing_layers -signal $::env(METAL_SIGNAL_LAYERS)
 source $results/metal_patch.tcl
 if {[llength $metal_long_nets]} {
   set_net_routing -layers $::env(METAL_LONG_LAYERS) [get_nets $metal_long_nets]
   puts "metal: [llength $metal_long_nets] long nets on $::env(METAL_LONG_LAYERS)"
 }
+
+# Space the touched nets off their neighbours
+# The held clock nets are special wiring here and lose their rule, so the router would lay a new wire on the track
+# beside a clock wire: in run metal-11 a far input coupled 13.5 fF onto the divider's clock and delayed it by 5 ps.
+# Every touched net keeps twice the least spacing, as the clock tree's rule does. The nets that cross the top keep
+# four times on M6 and M7, where coupling had been a third of the far inputs' load and their slew is the limit.
+create_ndr -name metal_spacing -spacing $::env(METAL_SPACING)
+create_ndr -name metal_long_spacing -spacing $::env(METAL_LONG_SPACING)
+foreach name $metal_touched_nets {
+  set rule [expr {[lsearch -exact $metal_long_nets $name] < 0 ? "metal_spacing" : "metal_long_spacing"}]
+  assign_ndr -ndr $rule -net $name
+}
+puts "metal: touched nets spaced $::env(METAL_SPACING), long ones $::env(METAL_LONG_SPACING)"
+
 foreach {layer share} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $share
 }

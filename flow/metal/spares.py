@@ -300,6 +300,7 @@ def main():
         else:
             drivers[net] = spare
     repeaters = []
+    unrepeated = []
 
     def free_spare(masters_wanted, place):
         for cluster in sorted(clusters, key=lambda c: length(cluster_centre[c], place)):
@@ -331,6 +332,7 @@ def main():
         if first is None or 2 * length(spares[first]["place"], pin_place) >= length(pin_place, centre_readers):
             say(f"{net} is read {length(pin_place, centre_readers) / 1000:.0f} um from its nearest pin, "
                 "with no spare near that pin to repeat it")
+            unrepeated.append((net, length(pin_place, centre_readers) / 1000))
             continue
         taken.add(first)
         if buffer:
@@ -414,6 +416,7 @@ def main():
     lines.append("}")
     lines.append("set metal_long_nets {")
     lines += [f"  {tcl_word(far)}" for _, far, _, _ in repeaters]
+    lines += [f"  {tcl_word(net)}" for net, _ in unrepeated]
     lines.append("}")
     lines.append("set metal_touched_nets {")
     lines += [f"  {tcl_word(net)}" for net in sorted(touched)]
@@ -426,7 +429,7 @@ def main():
         handle.write(f"changed_endpoints {len(cone['changed'])}\nrepatched_endpoints {len(refixed)}\n")
         handle.write(f"spares_used {len(used_spares)}\n")
         handle.write(f"spares_borrowed {len(borrowed)}\nnearest_cluster {ranked[0]}\nrepeated_nets {len(repeaters)}\n")
-        handle.write(f"split_nets {len(splits)}\n")
+        handle.write(f"unrepeated_nets {len(unrepeated)}\nsplit_nets {len(splits)}\n")
         handle.write(f"driver_cuts {len(driver_cuts)}\npin_moves {len(pin_moves)}\nnew_nets {len(new_nets)}\n")
         handle.write(f"nets_touched {len(touched)}\n")
         handle.write(f"checked_endpoints {compared}\nrandom_mismatches {len(differ)}\n")
@@ -441,6 +444,9 @@ def main():
         handle.write("# repeated nets: layout net, new net, spares, um from the readers to its nearest pin\n")
         for net, far, chain, distance in repeaters:
             handle.write(f"repeated {net} {far} {' '.join(chain)} {distance:.0f}\n")
+        handle.write("# nets read far from their nearest pin with no spare near it: layout net, um to the readers\n")
+        for net, distance in unrepeated:
+            handle.write(f"unrepeated {net} {distance:.0f}\n")
         handle.write("# patched nets split: net, driver, load that it keeps, buffer, net and count of the others\n")
         for net, driver, critical, buffer, split, count in splits:
             handle.write(f"split {net} {driver} {critical[0]}/{critical[1]} {buffer} {split} {count}\n")
