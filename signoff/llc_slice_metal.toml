@@ -12,9 +12,8 @@ gds = "build/llc_slice_metal/final.gds"
 # Change c as a metal-only change on the routed top of revision ECO
 # Every cell, fill included, must stay as it is in that layout, so the change can only wire spare cells placed there.
 # It needs M1 to M7 and V1 to V6, the top's signal layers: the spares' pins are on M1, each rerouted net is taken
-# up whole and routed again on M2 to M7 (30 of the 50 reach M6 and 13 M7, old or new wiring), and the far term from
-# the AXI4-Lite end crosses the partitions on M6 and M7, the only top layers over them. The layers below keep every
-# shape.
+# up whole and routed again on M2 to M7, and the far term and its inputs cross the top on M6 and M7, the only top
+# layers over the partitions. The layers below keep every shape.
 [frozen]
 start = "build/llc_slice_eco/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
@@ -38,9 +37,9 @@ figure = "cells_moved"
 max = 0
 
 # Nets rerouted: those whose pins change, since every other net is held while these are routed. The metal stage
-# counts them in reports/metal_spares.txt: 3 nets that get a spare as driver (the address flops' select, VALID's
-# input and ue_count[0]'s input), 1 that loses mux pins to the select, 15 that spares read, 14 spare ties that lose
-# the inputs of the spares used, and 17 new nets between spares.
+# counts them in reports/metal_spares.txt (run metal-16): 1 net that gets a spare as driver (VALID's input), 1 that
+# loses the select root's pin and six mux pins (event_ue), 15 that spares read (11 near the registers, 4 far), 12
+# spare ties that lose the inputs of the spares used, and 21 new nets among the spares and onto the moved pins.
 [[goal]]
 figure = "nets_rerouted"
 max = 50
