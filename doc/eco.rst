@@ -552,6 +552,8 @@ stays where it is, and change c is wired from the spare cells that the base revi
 ``build/llc_slice_metal``. The steps are:
 
 #. Synthesize the top of revision C with the ECO top's settings (``flow/eco``'s synthesis rule, on ``build/metal``).
+#. Time the routed top of revision ECO on its own extraction, in the functional mode at the slow corner, and write the
+   latest arrival and the required time of every pin (``flow/metal/arrivals.tcl``, into ``start_timing.txt``).
 #. Find the changed endpoints: those whose next state differs between this netlist and the ECO top's synthesized
    netlist, in 16 rounds of random and biased register states (``flow/metal/cone.py``). Only
    ``u_registers.error_*`` may change, and the stage stops otherwise.
@@ -561,10 +563,17 @@ stays where it is, and change c is wired from the spare cells that the base revi
    keep their function, if it fixes more than it breaks, and each of those then gets a site of its own.
 #. Build each site's new function from nets that the routed top already has. A wide AND term, such as the clearing
    write's decode, is built from the layout nets within 300 um of the changed registers that give part of it, and
-   the inputs with no such net near are combined in the spare cluster nearest them into one far term.
-#. Map this logic onto the spare masters alone (``tools/spare_map.tcl``), with the far term timed as a late input,
-   and give each gate the nearest free spare of its master, in the cluster nearest the registers it serves. A net
-   read more than 150 um from its nearest pin is repeated by a spare buffer beside that pin.
+   the inputs with no such net near are combined in the spare cluster nearest them into one far term. Where several
+   layout nets within 60 um of the changed registers carry the same value, the one whose value gets there first is
+   read.
+#. Map this logic onto the spare masters alone (``tools/spare_map.tcl``), timed by the start layout. Each input
+   arrives when its layout net reaches the changed registers, and each output is required by the earliest of its
+   loads. A far term arrives when its latest input has reached its cluster and passed a tree of spare gates, a
+   repeater and the wire back. The mapping then reads the latest inputs in the last gates before the outputs.
+#. Give each gate the nearest free spare of its master in the cluster nearest its own pins. A unit-drive spare that
+   drives a patched net keeps only the load with the least required time, and a spare BUFx4 beside it drives the
+   others. A net read more than 150 um from its nearest pin is repeated by a spare buffer beside that pin, where a
+   cluster lies near it.
 #. Check the patched netlist: the changed endpoints against revision C for every value of their inputs, the other
    endpoints against the layout in eight rounds of random states. The stage stops on any difference.
 #. On the routed database, connect the spares (their inputs come off their ties), cut the old drivers off the
@@ -572,9 +581,17 @@ stays where it is, and change c is wired from the spare cells that the base revi
    (``flow/metal/edit.tcl``).
 #. Route only those nets. Every other net is held as special wiring of the same shapes in a scratch layout, so the
    router cannot move it, and the routed nets are spliced back into the start DEF (``flow/metal/held_nets.py``,
-   ``route.tcl``). The nets that a spare repeater drives across the top go on M6 and M7.
+   ``route.tcl``). The nets that cross the top, repeated or not, go on M6 and M7. Every routed net keeps twice the
+   least spacing, and those that cross the top four times on M6 and M7.
 #. Check the whole final layout against the routing rules and for opens, and write the database, netlist,
    parasitics, GDS, views and the timing reports of each mode and corner, as the ECO stage does.
+
+The arrival estimate adds 0.75 ps for each micron of new wire and 50 ps for each level of spare gates. These are the
+figures of run metal-10 (*Revision C as a metal-only change*, "Timing the cone by arrival"): the far inputs' unrepeated
+branches took 0.71 to 0.78 ps/um, the repeated crossing 0.63 ps/um with its buffer, and the far term's spare gates 19 to
+81 ps each. The held clock nets carry no routing rule as special wiring, so without the spacing rule the router lays new
+wires on the track beside a clock wire. In run metal-11 one far input ran 122 um beside the divider's clock, coupled
+13.5 fF onto it, and hold at the fast corner fell 4.9 ps in sign-off.
 
 ``make final-check-llc_slice_metal`` runs the floorplan and scan target check on the result, with the spares that
 the stage used named in ``CHECK_SPARES_USED``, and ``make metal-check-fails`` shows that the patch check stops on
@@ -584,8 +601,8 @@ and ``make handoff`` hands it off with its patch and scripts.
 The cone on the ECO top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-On the ECO top of release 1.2 (run metal-8, ``runs/metal_eco.rst``) the stage found the 43 registers of the error
-log and chose these sites:
+On the ECO top of release 1.2, with the final spare clusters (run metal-16), the stage found the 43 registers of the
+error log and chose these sites:
 
 .. list-table::
    :header-rows: 1
@@ -593,45 +610,74 @@ log and chose these sites:
    * - Site
      - New function
      - Endpoints
-   * - the root of the address flops' load select (the AND2 of ``event_ue`` and the core reset), new driver
+   * - the A pin of the AND2 at the root of the address flops' load select (``remap10122``), moved to a new net
      - the select of revision C
-     - 38 address flops
-   * - the B2 pins of four address multiplexers that read ``event_ue`` directly, moved to the select
+     - 36 address flops
+   * - the B2 pins of six address multiplexers that read ``event_ue`` directly, moved to the same net
      - the select of revision C
-     - 4 address flops
+     - 6 address flops
    * - VALID's input, new driver
      - VALID's next state of revision C
      - ``error_valid``
-   * - ``ue_count[0]``'s input, new driver
-     - its own function, which the select shares
-     - ``ue_count[0]``
 
-The clearing write's decode takes 14 inputs. Ten come from nine nets on the north band beside the register block's
-write decode: a buffered copy of ``write_now`` and copies of address bits 2 to 5, 10 and 11, of strobe 3 and of data
-bit 31. Address bits 6 to 9 reach nothing near it, because every other register write needs them clear and the
-routed top carries only that condition. They are combined at the AXI4-Lite end into one far term, from bit 6's flop
-and an existing AND3 that decodes bits 7 to 9 clear.
+The clearing write's decode takes 14 inputs. Ten come from nine nets within 36 um of the register block: a buffered copy
+of ``write_now`` and copies of address bits 2 to 5, 10 and 11, of strobe 3 and of data bit 31. Where a copy and its
+inverter both lie there, the copy before the inverter is read, since it arrives one gate earlier. Address bits 6 to 9
+reach nothing near the register block: every other register write needs them all clear, while ERR_ADDR_HI has bit 6 set,
+and the routed top carries only the clear condition. They are combined in the ``axi`` cluster into one far term, from
+the flops of bits 6, 7 and 9 and an inverter's copy of bit 8.
+
+The mapped cone reads its inputs in the order of their arrival at the register block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Arrival (ps)
+     - Gates to the select root
+   * - the far term (address bits 6 to 9)
+     - 1068
+     - 3
+   * - address bit 10
+     - 946
+     - 5
+   * - address bits 2 to 4, strobe 3, data bit 31
+     - 866 to 916
+     - 6 to 8
+   * - address bits 5 and 11, ``write_now``
+     - 809 to 865
+     - 7 to 9
+   * - VALID, ``event_ue``
+     - 490 to 552
+     - 2 to 3
+
+VALID and ``event_ue`` gate the select as a whole, so they enter its last gates, 300 ps before the band copies. The
+select root's NAND2 drives only the root and a spare BUFx4, which takes the six multiplexer pins, since they need the
+select 230 ps later. The far term's inputs reach the ``axi`` cluster on new branches of 204 to 269 um (their flops lie
+320 to 340 um east of it, and no spare lies nearer), and a spare BUFx4 there drives the term 268 um back to the register
+block on M6 and M7.
 
 .. list-table::
    :header-rows: 1
 
    * - Cluster
      - Spares used
-   * - ``registers``
-     - 7 NAND2x1, 5 NOR2x1, 2 INVx2, 2 AOI21x1, 1 OAI21x1
+   * - ``band``
+     - 4 NAND2x1, 5 NOR2x1, 4 INVx2, 2 AOI21x1 for the cone, 1 BUFx4 for the multiplexer pins
    * - ``axi``
-     - 1 NOR2x1 and 1 INVx2 for the far term, 1 BUFx4 that drives it to the register block
+     - 2 NAND2x1, 1 NOR2x1 and 2 INVx2 for the far term, 1 BUFx4 that drives it to the register block
 
-No spare came from another cluster. The 20 spares are listed in ``build/llc_slice_metal/metal_spares_used.txt``
-and in the spare report, with their places.
+Every gate found a spare in the cluster nearest it. The 22 spares are listed in
+``build/llc_slice_metal/metal_spares_used.txt`` and in the spare report, with their places.
 
 Nets and layers
 ~~~~~~~~~~~~~~~
 
-The 50 nets whose pins change are rerouted, and no other: 3 nets with a spare as their new driver, 1 net whose
-multiplexer pins moved to the select, 15 nets that spares read, 14 spare ties whose loads were taken, and 17 new nets
-between spares. Each is taken up whole and routed again, so together they draw on M1 to M7 and V1 to V6 (30 of them
-reach M6, 13 reach M7). Only V0, V7 to V9, M8 and M9 keep every shape, which is what the frozen table asks.
+The 50 nets whose pins change are rerouted, and no other: 1 net with a spare as its new driver (VALID's input), 1 net
+that loses the select root's pin and the six multiplexer pins (``event_ue``), 15 nets that spares read, 12 spare ties
+whose loads were taken, and 21 new nets among the spares and onto the moved pins. Each is taken up whole and routed
+again, so together they draw on M1 to M7 and V1 to V6. Only V0, V7 to V9, M8 and M9 keep every shape, which is what
+the frozen table asks.
 
 Timing
 ~~~~~~
@@ -643,29 +689,30 @@ Timing
      - Revision ECO, setup / hold (ps)
      - Revision C, setup / hold (ps)
    * - func, slow
-     - 21.7 / 25.5
-     - 19.0 / 22.8
+     - 64.7 / 27.9
+     - 64.7 / 27.9
    * - func, fast
-     - 399.1 / 10.3
-     - 396.8 / 7.9
+     - 396.0 / 12.2
+     - 395.0 / 12.2
    * - shift, slow
-     - 787.2 / 25.5
-     - 787.2 / 22.8
+     - 910.7 / 27.9
+     - 910.7 / 27.9
    * - shift, fast
-     - 1030.3 / 10.3
-     - 1030.3 / 7.9
+     - 1090.8 / 12.2
+     - 1090.8 / 12.2
 
-These are the stages' own final timing. Sign-off (run so-metal-1) read setup +36.4 ps and hold +4.2 ps. The worst
-setup path of revision C runs from the AXI4-Lite write address through the far term and the new select into an
-address flop. Hold fell 2.4 ps at the fast corner on bank 0's return bus into ``u_return``, a path that the change does
-not touch. Its capture clock arrives 2.6 ps later, because the new wires couple onto the clock nets that they cross.
+These are the stages' own final timing of run metal-16. The worst setup path of both revisions is change b's, into
+``u_scheduler.timer[0][1]``. The error log's registers have +131.9 ps, on a path from address bit 4's copy on the north
+band through eight spare gates into the select root. Sign-off (run so-metal-4) read setup +52.8 ps and hold +4.0 ps,
+against +51.2 ps and +3.9 ps on revision ECO's own layout (run so-eco-1). Its equivalence checks fail on
+``u_scheduler.timer[2][1]``, a register of change b, on both layouts alike.
 
-Slew is not met. The far term crosses 550 um of the top on one spare BUFx4, since the top has no spare cluster
-between the AXI4-Lite end and the register block, and reaches its spare at 0.543 ns against the limit of 0.32 ns at
-the slow corner. The copy of data bit 31 on the north band drives a new 104 um branch down to the register block, and
-its pins read up to 0.362 ns. Both are open in ``signoff/pending``. A spare cluster halfway along the north band, and
-one on the north band beside the register block's write decode, would give the stage a place for a second repeater
-and for the gates that read those copies, but adding them is a change of the base layers.
+Slew is over the limit at two pins at the slow corner in sign-off, both at the end of a far input's branch:
+``spare_axi_5/A`` (address bit 6) at 0.337 ns and ``spare_axi_34/A`` at 0.324 ns, against 0.32 ns. The branches run from
+the slave's address flops, 330 um east of the ``axi`` cluster, and no spare lies between. The typical and fast corners
+are met, and the stage's own report finds no pin over. The row stands open in ``signoff/pending``. A spare cluster at
+the slave's access-address flops would let a spare buffer repeat those bits where they start, but adding it is a change
+of the base layers.
 
 Sign-off
 --------

@@ -246,3 +246,16 @@ spare-6,llc_slice,final,fcb6a84,117.4,0.0,9.1,not kept,not kept,not kept,122276.
 spare-7,llc_slice,final,2b035a5 (registers axi band scheduler hub clusters; hold on div_phase),98.3,0.0,3.4,not kept,not kept,not kept,122276.0,not kept,spare_cells.rst
 spare-eco-1,llc_tag_eco,eco,make eco on spare-6 (69 added; 7 removed; 0 resized or moved),53.9,0.0,10.5,not kept,not kept,not kept,15049.4,not kept,spare_cells.rst
 spare-eco-1,llc_slice_eco,eco,make eco on spare-7 (129 added; 19 removed; 0 resized or moved),64.7,0.0,12.2,not kept,not kept,not kept,122276.0,not kept,spare_cells.rst
+metal-10,llc_slice_metal,metal,working tree on 69204c9: cone timed by the start layout at 0.5 ps/um with gates in the cluster nearest their pins and the select root split from the mux pins (23 spares; 53 nets rerouted),-27.8,-708.5,11.5,not kept,0,5547.6,122276.0,75.5,metal_eco.rst
+metal-11,llc_slice_metal,metal,metal-10 at 0.75 ps/um and 50 ps a gate level (22 spares; 50 nets rerouted; error log +124.3 ps),64.7,0.0,11.9,not kept,0,5547.6,122276.0,75.5,metal_eco.rst
+so-eco-1,llc_slice_eco,signoff equiv slack electrical,signoff --only equiv slack and electrical on the ECO top copied for metal-10 (equiv fails on u_scheduler.timer[2][1]),51.2,not kept,3.9,not run,not run,not kept,122276.0,not kept,metal_eco.rst
+so-metal-2,llc_slice_metal,signoff logic timing,signoff --only logic and timing on metal-11 (equiv and rtl fail on u_scheduler.timer[2][1]; slew 8 pins over at SS up to 0.704 ns; hold on div_phase),47.3,not kept,-1.0,not run,not run,not kept,122276.0,not kept,metal_eco.rst
+metal-12,llc_slice_metal,metal,metal-11 with the touched nets at twice the least spacing (flow slew 3 pins over),64.7,0.0,12.2,not kept,0,5547.6,122276.0,75.5,metal_eco.rst
+metal-13,llc_slice_metal,metal,metal-12 with the far reads on M6 and M7 (flow slew 2 pins over),64.7,0.0,12.2,not kept,0,5547.6,122276.0,75.5,metal_eco.rst
+metal-14,llc_slice_metal,metal,metal-13 with the long nets at three times the spacing on M6 and M7 (flow slew 1 pin over),64.7,0.0,12.2,not kept,0,5547.6,122276.0,75.5,metal_eco.rst
+so-metal-3,llc_slice_metal,signoff logic timing,signoff --only logic and timing on metal-14 (equiv and rtl fail on u_scheduler.timer[2][1]; slew 2 pins over at SS up to 0.368 ns),53.7,not kept,4.1,not run,not run,not kept,122276.0,not kept,metal_eco.rst
+metal-15,llc_slice_metal,metal,metal-14 at four times the spacing (flow slew none over),64.7,0.0,12.2,not kept,0,5547.6,122276.0,75.5,metal_eco.rst
+so-metal-el-1,llc_slice_metal,signoff electrical,signoff --only electrical on metal-15 (slew 2 pins over at SS up to 0.337 ns),not run,not run,not run,not run,not run,not kept,122276.0,not kept,metal_eco.rst
+metal-16,llc_slice_metal,metal,make metal-clean metal at c5ddeac (22 spares; 0 cells added removed resized or moved; 50 nets rerouted; error log +131.9 ps),64.7,0.0,12.2,not kept,0,5547.6,122276.0,75.5,metal_eco.rst
+so-metal-4,llc_slice_metal,signoff logic timing,signoff --only logic and timing on metal-16 (equiv and rtl fail on u_scheduler.timer[2][1]; slew 2 pins over at SS up to 0.337 ns),52.8,not kept,4.0,not run,not run,not kept,122276.0,not kept,metal_eco.rst
+so-metal-goals-2,llc_slice_metal,signoff frozen goals,signoff --only frozen and goals on metal-16 (cells 0 added removed resized moved; nets_rerouted 50 of at most 50),not run,not run,not run,not run,not run,not kept,122276.0,not kept,metal_eco.rst
