@@ -174,7 +174,8 @@ from, fails on the same register (``fail registers: 1 of 9403 registers' next st
 netlist: u_scheduler.timer[2][1]``), and the cone report lists it under ``start_differs``. so-metal-goals-2
 (``--only frozen,goals``) passed ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` at 0 and
 ``nets_rerouted`` at 50 of at most 50. ``make final-check-llc_slice_metal`` passed all 28 items (22 spares used,
-none missing), and ``make metal-check-fails`` stopped on its wrong gate (83 endpoints) and on its moved wire.
+none missing), ``make metal-check-fails`` stopped on its wrong gate (83 endpoints) and on its moved wire, and ``make
+metal-scan-shift`` shifted all 40 chains of the metal netlist (``SCAN PASS``).
 
 .. list-table::
    :header-rows: 1
@@ -303,5 +304,4 @@ it starts from (so-eco-1). The register belongs to change b and lies outside the
 
 The other groups of sign-off (bench, gate-level simulation, routing, antenna, power, drop, DRC and LVS) were not run
 on revision C, nor the release record. The bench of revision C does not exist yet, so the bench still checks revision
-ECO's error log. ``make metal-scan-shift`` and ``make handoff-metal`` were not run on metal-16. The final layout
-check traced all 40 chains there, but no chain was shifted in simulation.
+ECO's error log. ``make handoff-metal`` was not run on metal-16.
