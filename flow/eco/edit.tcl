@@ -328,7 +328,12 @@ proc insert_in_chain {flop} {
     set output [odb::dbNet_create $::block "[$flop getName]_scan"]
     [$flop findITerm QN] connect $output
   }
+
+  # A spare flop is dont_touch, which its scan input's new net must lift for a moment
+  set kept [$next isDoNotTouch]
+  $next setDoNotTouch 0
   connect_pin $next SI $output
+  $next setDoNotTouch $kept
   dict set ::scan_next $best $flop
   dict set ::scan_next $flop $next
   return $best
