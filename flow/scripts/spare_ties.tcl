@@ -54,6 +54,27 @@ dict for {cluster iterms} $clusters {
     incr ties
   }
 }
+
+# Join the spares and their ties to the supplies
+# Only these cells are joined here, since the grid's global connection ran before they existed. The rest of the
+# placement's new cells are joined at the final stage, as before.
+set supplies [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] && ![string match tie_spare_* [$inst getName]]} {
+    continue
+  }
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {[dict exists $supplies $type] && [$iterm getNet] eq "NULL"} {
+      $iterm connect [dict get $supplies $type]
+      $iterm setSpecial
+    }
+  }
+  $inst setDoNotTouch $kept
+}
+
 # Keep the spares from repair
 # The clock tree stage frees the spare flops while it builds the tree and stitches the chains again, since the
 # builder stops on a flop that repair may not touch.
@@ -62,4 +83,5 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
+
 puts "spares: $ties tie cells on the inputs of [dict size $clusters] clusters"
