@@ -229,3 +229,39 @@ What failed or was not checked
   libraries, unlike the base levels.
 * The probes are single sessions with scratch scripts that are not part of the repository. No layout was changed,
   and no fix was built or signed off.
+
+Release 1.2 layouts (run xtalk-3)
+---------------------------------
+
+``make THREADS=3 xtalk`` on the layouts with spare cells (spare-6 partitions, spare-7 top, spare-eco-1 ECO levels),
+with the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup, coupling x2 at SS (func)
+     - Hold, coupling x0 at FF (func)
+   * - ``llc_bank``
+     - -39.2 ps, 160 of 5,321 endpoints
+     - +4.7 ps
+   * - ``llc_tag``
+     - -2.6 ps, 1 endpoint
+     - +5.9 ps
+   * - ``llc_slice``
+     - +7.0 ps
+     - -2.0 ps, 1 endpoint
+   * - ``llc_tag_eco``
+     - +7.4 ps
+     - +10.4 ps
+   * - ``llc_slice_eco``
+     - -38.9 ps, 1 endpoint
+     - -4.9 ps, 1 endpoint
+   * - flat
+     - -201.6 ps, 315 of 57,023 endpoints
+     - -2.4 ps, 3 endpoints
+
+12 of the 24 runs fail, as on release 1.1. The bank's misses are still the bus feedthroughs; the top's setup now
+passes and its hold fails by 2 ps. The ECO levels read the layout tool's extraction, which carries less coupling,
+so their figures understate the bound. The fix at the cause (spacing or shielding the nets of 50 um or more) is not
+in the flow yet.

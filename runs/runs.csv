@@ -259,3 +259,20 @@ so-metal-el-1,llc_slice_metal,signoff electrical,signoff --only electrical on me
 metal-16,llc_slice_metal,metal,make metal-clean metal at c5ddeac (22 spares; 0 cells added removed resized or moved; 50 nets rerouted; error log +131.9 ps),64.7,0.0,12.2,not kept,0,5547.6,122276.0,75.5,metal_eco.rst
 so-metal-4,llc_slice_metal,signoff logic timing,signoff --only logic and timing on metal-16 (equiv and rtl fail on u_scheduler.timer[2][1]; slew 2 pins over at SS up to 0.337 ns),52.8,not kept,4.0,not run,not run,not kept,122276.0,not kept,metal_eco.rst
 so-metal-goals-2,llc_slice_metal,signoff frozen goals,signoff --only frozen and goals on metal-16 (cells 0 added removed resized moved; nets_rerouted 50 of at most 50),not run,not run,not run,not run,not run,not kept,122276.0,not kept,metal_eco.rst
+so-spares-2,llc_bank,signoff,spare-6 layout on 69204c9 with --record (SIGNOFF PASS),11.9,0.0,9.1,0,0,1886.0,17915.9,48.2,spare_cells.rst
+so-spares-2,llc_tag,signoff,spare-6 layout on 69204c9 with --record (SIGNOFF PASS),72.0,0.0,10.0,0,0,5522.2,15049.4,46.6,spare_cells.rst
+so-spares-2,llc_slice,signoff,spare-7 layout on 69204c9 with --record (SIGNOFF PASS),98.3,0.0,3.4,0,0,5438.4,122276.0,75.5,spare_cells.rst
+so-spares-2,llc_tag_eco,signoff,spare-eco-1 layout with --record (SIGNOFF PASS),71.4,0.0,10.0,0,0,5527.2,15049.4,46.7,spare_cells.rst
+so-spares-2,llc_slice_eco,signoff,spare-eco-1 layout with --record (SIGNOFF FAIL: equiv and rtl on u_scheduler.timer[2][1]),not kept,not kept,not kept,0,not run,not kept,122276.0,not kept,spare_cells.rst
+so-spares-2,all,own scripts,gatesim flat-timing final-check supply-check eco-scan-shift eco-final-check and the -fails runs (all passed; flat +49.5 ps setup and +9.8 ps hold at FF),49.5,0.0,9.8,not run,not run,not run,not run,not run,spare_cells.rst
+so-eqv-1,llc_slice_eco,signoff equiv rtl,ECO top made with the patch of 1b6a558 in a separate build folder (2 passed),not run,not run,not run,not run,not run,not run,122276.0,not run,spare_cells.rst
+spare-eco-2,llc_tag_eco,eco,make eco at 297d82f (69 added; 7 removed; 0 resized or moved),53.9,0.0,10.5,not kept,not kept,not kept,15049.4,not kept,spare_cells.rst
+spare-eco-2,llc_slice_eco,eco,make eco at 297d82f (100 added; 4 removed; 0 resized or moved),81.3,0.0,12.2,not kept,not kept,not kept,122276.0,not kept,spare_cells.rst
+so-eco-2,llc_tag_eco,signoff,spare-eco-2 layout with --record (SIGNOFF PASS),not kept,not kept,not kept,0,0,not kept,15049.4,not kept,spare_cells.rst
+metal-17,llc_slice_metal,metal,make metal on spare-eco-2 at 297d82f (22 spares used; 50 nets rerouted; final check 28 of 28; 40 chains shift),75.8,0.0,12.2,not run,not run,not kept,122276.0,not kept,metal_eco.rst
+xtalk-3,all,crosstalk bound,make xtalk on spare-6 and spare-7 and spare-eco-1 (12 of 24 runs fail; bank -39.2 ps; flat -201.6 ps),-39.2,-1549.8,-4.9,not run,not run,not run,not run,not run,crosstalk.rst
+ci-4,all,ci,.ci/run on a fresh clone of 69204c9 (7 passed; 1 failed: stage-check-llc_bank on the spares' open supply pins),not run,not run,not run,not run,not run,not run,not run,not run,spare_cells.rst
+ci-5,all,ci,.ci/run on a fresh clone of 05d7a3a (23 passed; 1343 s of steps),not run,not run,not run,not run,not run,not run,not run,not run,spare_cells.rst
+ci-6,all,ci,.ci/run on a fresh clone of 305f9a8 with an empty HOME (23 passed; 1246 s of steps),not run,not run,not run,not run,not run,not run,not run,not run,spare_cells.rst
+drc-cover-1,llc_bank,signoff drc seeds,release 1.1 bank layout with 34 seeds besides the default (all passed; 168 of 182 windows),not run,not run,not run,0,0,not run,17915.9,not run,drc_coverage.rst
+drc-cover-1,llc_tag,signoff drc seeds,release 1.1 tag layout with 18 seeds besides the default (all passed; 141 of 154 windows),not run,not run,not run,0,0,not run,15049.4,not run,drc_coverage.rst

@@ -54,7 +54,21 @@ ps at FF, on ``div_phase`` into ``u_divider.gate_enable``, whose hold the global
 
 spare-eco-1. ``make eco`` on spare-7's top and spare-6's partitions.
 
-so-spares-2. Sign-off of spare-6's partitions, spare-7's top and spare-eco-1 (below).
+so-spares-2 (``make THREADS=8 SIGNOFF_REVISIONS="base eco" SIGNOFF_ARGS=--record signoff`` in the working tree's
+build folder, commit 69204c9). SIGNOFF PASS on ``llc_bank`` (333 s), ``llc_tag`` (674 s), ``llc_slice`` (3,296 s)
+and ``llc_tag_eco`` (598 s), and every own script passed (flat timing: setup +49.5 ps, hold +9.8 ps at FF).
+``llc_slice_eco`` failed equiv and rtl on one register::
+
+    FAIL  equiv        5 of 6 items passed, 880 s
+            fail registers: 1 of 9403 registers' next states differ from the synthesised netlist: u_scheduler.timer[2][1]
+
+Change b leaves bit 1 of every bank timer alone, but the ECO stage's patch rewired both loads of the layout net
+``_24127_`` to change b's new net, and one of them feeds only ``timer[2][1]``. The two nets differ only in rare
+states (the counterexample has six bits set), which the patch's random check missed, in 8 rounds and in 40. The
+patch now keeps the base net on every load whose fan-out reaches no changed endpoint, and rewires 8 pins in place of
+15 (commit 1b6a558). The ECO top built with it in a separate build folder passed equiv and rtl (run so-eqv-1).
+
+spare-eco-2. ``make eco`` with that patch, signed off again in runs so-eco-2 and so-eco-3 (``runs/runs.csv``).
 
 Figures
 -------
