@@ -276,3 +276,4 @@ ci-5,all,ci,.ci/run on a fresh clone of 05d7a3a (23 passed; 1343 s of steps),not
 ci-6,all,ci,.ci/run on a fresh clone of 305f9a8 with an empty HOME (23 passed; 1246 s of steps),not run,not run,not run,not run,not run,not run,not run,not run,spare_cells.rst
 drc-cover-1,llc_bank,signoff drc seeds,release 1.1 bank layout with 34 seeds besides the default (all passed; 168 of 182 windows),not run,not run,not run,0,0,not run,17915.9,not run,drc_coverage.rst
 drc-cover-1,llc_tag,signoff drc seeds,release 1.1 tag layout with 18 seeds besides the default (all passed; 141 of 154 windows),not run,not run,not run,0,0,not run,15049.4,not run,drc_coverage.rst
+so-eco-3,llc_slice_eco,signoff,spare-eco-2 layout (297d82f) with --record (SIGNOFF PASS; 100 added; 4 removed; 0 resized or moved),52.5,0.0,3.4,0,0,5450.2,122276.0,75.5,spare_cells.rst

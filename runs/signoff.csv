@@ -37,21 +37,21 @@ llc_slice_eco,bench_hit_gbps,25.6
 llc_slice_eco,bench_hit_latency_cycles,9
 llc_slice_eco,bench_hit_window_end_ns,3871
 llc_slice_eco,bench_hit_window_start_ns,3231
-llc_slice_eco,cell_area_um2,5451.7
+llc_slice_eco,cell_area_um2,5450.24
 llc_slice_eco,core_area_um2,122276
 llc_slice_eco,die_area_um2,122276
-llc_slice_eco,eco_cells_changed,129
+llc_slice_eco,eco_cells_changed,100
 llc_slice_eco,excepted_endpoints,176
 llc_slice_eco,exceptions,10
-llc_slice_eco,hold_slack_ns,0.003913
+llc_slice_eco,hold_slack_ns,0.003425
 llc_slice_eco,max_delays_ns,1.25
 llc_slice_eco,multicycles,15
 llc_slice_eco,period_ns,1.25
-llc_slice_eco,power_mw,149.962
-llc_slice_eco,setup_slack_ns,0.051227
+llc_slice_eco,power_mw,149.963
+llc_slice_eco,setup_slack_ns,0.052518
 llc_slice_eco,synth_cells,20643
 llc_slice_eco,timed_endpoints,44089
-llc_slice_eco,wire_length_um,566840
+llc_slice_eco,wire_length_um,566684
 llc_tag,bench_hit_gbps,25.6
 llc_tag,bench_hit_latency_cycles,9
 llc_tag,bench_hit_window_end_ns,3871

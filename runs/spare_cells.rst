@@ -68,7 +68,9 @@ states (the counterexample has six bits set), which the patch's random check mis
 patch now keeps the base net on every load whose fan-out reaches no changed endpoint, and rewires 8 pins in place of
 15 (commit 1b6a558). The ECO top built with it in a separate build folder passed equiv and rtl (run so-eqv-1).
 
-spare-eco-2. ``make eco`` with that patch, signed off again in runs so-eco-2 and so-eco-3 (``runs/runs.csv``).
+spare-eco-2. ``make eco`` with that patch (and a fix for a spare flop that a new flop took the place of in a scan
+chain), signed off again: SIGNOFF PASS on the tag ECO (so-eco-2) and on the ECO top (so-eco-3: setup +52.5 ps,
+hold +3.4 ps at FF, 100 cells added and 4 removed, none resized or moved).
 
 Figures
 -------
