@@ -36,3 +36,14 @@ these figures were taken (the draws were still running), so the goal of every wi
 The draws ran on the release 1.1 layouts. The release 1.2 layouts have the same outlines and so the same window
 grid, and the same seeds can be drawn on them; that was not done, and their DRC rests on sign-off's default draw
 (runs so-spares-2 and so-eco-2).
+
+Later draws
+-----------
+
+The draws that were still running added bank seeds 29, 46, 105 and 108 and tag seeds 82, 84, 85 and 89: with the
+default draw, 38 seeds cover 172 of the bank's 182 windows and 22 cover 146 of the tag partition's 154, every draw
+passing. The windows left (bank c12r6, c5r7, c5r8, c5r10, c4r11, c4r12, c8r13 over an SRAM and c2r11, c10r11,
+c1r12 with filler; tag c0r5, c17r5, c21r5, c4r6 over an SRAM and c20r1, c20r2, c21r3, c5r6 with filler) were
+drawn by none of the bank seeds 1 to 140 and tag seeds 1 to 115 whose windows were screened. The top's coverage
+with its default draw and seeds 2 and 3 is 457 of 1,296 windows on the deck's grid, not the 422 grid cells that
+the earlier binning gave.
