@@ -146,7 +146,10 @@ bytes whatever the enables say. A prefetch brings the line in and returns nothin
 set, while the four-line write-data pool could not give a slot to every request already in flight (for every
 opcode), and while the hold-off queue or the tag pipeline's input queue could not take every request already in
 flight. A request accepted in the cycle before counts as in flight, so with one slot free the ready can be high in
-every other cycle only. A stream of hits is accepted at one request a cycle.
+every other cycle only. A stream of hits that takes no pool slot is accepted at one request a cycle. That holds for
+prefetch hits, and for reads that come no faster than the read data channel returns lines (one every two cycles).
+A write holds its pool slot until its line is written, so a stream with writes in it is accepted at less than one
+request a cycle.
 
 Write data
 ~~~~~~~~~~
@@ -161,7 +164,7 @@ Fill data
 ~~~~~~~~~
 
 A fill answers a miss. Its ID is the fill ID of that miss. The two beats of a fill are consecutive on the channel,
-beat 0 first, with the same ID. Fills may come back in any order. ``mesh_fill_ready`` is high while a fill buffer
+beat 0 first, with the same ID. No beat of another fill may come between them, but idle cycles may. Fills may come back in any order. ``mesh_fill_ready`` is high while a fill buffer
 is free. The memory side must accept evictions and send fills without waiting for further requests from the slice.
 
 A fill buffer is freed when its line is written into its bank. The bank scheduler issues one bank operation a cycle
@@ -186,8 +189,9 @@ Read data
 ~~~~~~~~~
 
 A read returns two consecutive beats, beat 0 first, with ``mesh_rdat_last`` high on beat 1 and the request's ID
-on both. ``mesh_rdat_err`` is high on a beat whose 32 bytes hold an uncorrectable ECC error. Its data is then the
-stored data without correction. Reads of different lines may return in any order. Reads of one line return in the
+on both. ``mesh_rdat_err`` is high on a beat whose 32 bytes hold an uncorrectable ECC error. ECC corrects each
+64-bit word on its own, so the uncorrectable word of such a beat is returned as stored and the other words are
+corrected. Reads of different lines may return in any order. Reads of one line return in the
 order in which they were accepted.
 
 On an idle, enabled slice a read hit is accepted in cycle 0 and its first beat is valid on the port in cycle 9 (the
@@ -204,7 +208,7 @@ Eviction
 
 A dirty line leaves as nine consecutive 64-bit words. The header is ``[41:0]`` line address, ``[42]`` error,
 ``[63:43]`` zero. Data word *k* (1 to 8) carries bytes ``8(k-1)`` to ``8(k-1)+7`` of the line. The error bit is set
-when the line holds an uncorrectable word, and the data is then the stored data without correction. Clean lines
+when the line holds an uncorrectable word. That word then leaves as stored, and the other words are corrected. Clean lines
 leave no message. The evictions that one lookup or one fill causes may leave in any order.
 
 The slice never sends a miss for a line while an eviction of that line is outstanding, that is, until its last word
@@ -248,7 +252,8 @@ back-pointer (tag way, tag set, line).
   counts then age by one, saturating at 0, and the new line enters with count 1.
 * A frame is invalid only from the reset walk until its first fill. Retiring a line does not make its frame invalid.
 * The read or write that a fill completes is a read or write of the line in its bank, so a filled line that was
-  missed by a read or a write has data count 2 once that request is done. A prefetch leaves it at 1.
+  missed by a read or a write has data count 2 once that request is done. A prefetch leaves it at 1, and a line
+  placed by a full-line write miss stays at 1.
 * A sector entry stays valid when its last line retires. A later lookup of that sector finds it and misses the line.
 
 The base revision follows the rules above. Revisions ECO and C differ from it here in one rule: a prefetch that does
@@ -285,7 +290,10 @@ Misses, fills and holding off
 
 A line miss takes one of the ``PST_ENTRIES`` fill entries of the pending-sector table (PST) and sets the entry's
 pending bit. A read, write or prefetch miss sends a miss message whose fill ID is the entry's number. A full-line
-write miss sends nothing and places the line at once from its pool slot. A victim sector with dirty lines, or a
+write miss sends nothing and places the line at once from its pool slot. Its fill entry is freed once the line is
+placed in the tag, even while the write's data is still to come. From then on STATUS no longer counts the entry, and a
+request to another line of the sector is looked up rather than held off. Requests to the line itself wait for the
+data. A victim sector with dirty lines, or a
 displaced dirty line, takes one of eight eviction entries until the last word of its last eviction is accepted.
 
 A request whose sector matches a fill entry, an eviction entry or a request already waiting in the hold-off queue
@@ -347,7 +355,8 @@ evictions still flag it, unless the write enables all eight of its bytes.
 Registers
 ---------
 
-The registers are 32 bits wide at 4-byte aligned addresses of the 12-bit AXI4-Lite space. Byte strobes are honoured.
+The registers are 32 bits wide at 4-byte aligned addresses of the 12-bit AXI4-Lite space. Address bits 1:0 are
+ignored. Byte strobes are honoured.
 Every response is OKAY. A read of an unused address returns 0, and a write to one has no effect. Unused bits of a
 register read 0. Every register but STATUS and CONFIG resets to 0 on a core reset. A write that was accepted before
 ``rst_axi_n`` fell may or may not take effect. The slave takes one
@@ -442,7 +451,7 @@ The counters are 32 bits and wrap. Lines read from a bank are those of reads, ev
 read-modify-write. Lookups count once each, so a held-off request counts when it is finally looked up, and the
 completion of a miss after its fill does not count as a hit.
 
-While ARM is set, the next line written into a bank (a fill, a full-line write or a read-modify-write) has data bit
+While ARM is set, the next line written into a bank (a fill or any write) has data bit
 BIT_A of the 512-bit line inverted after its check bits are computed, and bit BIT_B as well when TWO is set (a BIT_B equal to BIT_A
 inverts that bit once). ARM then clears. Two flipped bits in one 64-bit word make it uncorrectable; in two words, each is corrected.
 
