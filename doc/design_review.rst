@@ -192,6 +192,10 @@ scheduler, the tag pipeline and the fill sequencing, with a scheduler-only simul
      - medium
      - The flag alone selected in the reviewed plan. The revision as built has no flag: the eighth loss holds the other banks' timers for one cycle, so the request select, the round robin and the grant keep their base form and depth.
      - Assertions ``ninth_cycle`` and ``count_clears`` in every run of the ECO RTL, seen to fail on a scheduler that never holds the banks and on a count kept after the grant in ``make eco-assertions``. The ECO top's sign-off slack.
+   * - A fill for bank 0 is offered against reads that alternate between banks 2 and 1, one a cycle. In the eighth lost cycle bank 2, granted in the seventh, has one busy cycle left, and the hold loaded only a timer at zero. Bank 2 is then free in the ninth with a read ready, the hit is granted, and the fill loses every further cycle while the two banks alternate (``ninth_cycle`` fails).
+     - high
+     - Fixed: the hold acts ahead of the count-down on a timer of at most 1, so every other bank is busy in the ninth cycle.
+     - Scheduler bench run ``alternate`` in ``make eco-cross`` (the fill after exactly 8 hits in revision ECO), seen to fail on the earlier scheduler. ``make eco-assertions`` puts the hold back after the count-down, which ``ninth_cycle`` must catch on that run.
    * - The ECO stage released the locks after placing the new cells, so repair could move any neighbour, and the moved count was not bounded.
      - low
      - Unchanged cells stay locked through repair, only cells being resized are unlocked, and moved cells are reported after repair.

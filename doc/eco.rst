@@ -53,9 +53,9 @@ Change b: fill priority
 
 The change is in ``llc_scheduler``. In the base revision the request vector is the hit requests whenever any bank
 offers a hit operation, else the fill requests, and a round robin picks one bank. Revision ECO gives each bank a
-3-bit count of the cycles in which its fill lost to hits. A fill that loses an eighth cycle holds every other free
-bank busy for the next cycle, through the banks' own busy timers, so that no hit can request in that cycle and the
-fill wins it:
+3-bit count of the cycles in which its fill lost to hits. A fill that loses an eighth cycle holds busy for the next
+cycle every other bank that would be free in it, through the banks' own busy timers, so that no hit can request in
+that cycle and the fill wins it:
 
 .. code-block:: systemverilog
 
@@ -73,9 +73,11 @@ fill wins it:
      end
    end
 
-   // in each bank's busy timer, after the base revision's cases
-   end else if (hold_bank[b]) begin
+   // in each bank's busy timer, after the grant and ahead of the count-down
+   end else if (hold_bank[b] && timer[b] <= 2'd1) begin
      timer[b] <= 2'd1;
+   end else if (timer[b] != 2'd0) begin
+     timer[b] <= timer[b] - 2'd1;
    end
 
 A held bank offers no request for one cycle, exactly as after a single-cycle operation, and its queue, its head
@@ -86,8 +88,9 @@ one to eight losses). The new registers are ``fill_lost[0..3][2:0]``, 12 flops.
 
 The fill still requests in the ninth cycle. Its bank was not granted, so its timer stays at zero, the queue head
 stays (nothing is popped), no PROBE can issue (the queue is not empty) and the pool slot of a write miss's fill
-stays ready. Every other bank is busy in that cycle, by the hold or by the operation that it was granted in the
-eighth, so the fill is the only request and the round robin grants it.
+stays ready. Every other bank is busy in that cycle: a bank granted in the eighth by its new operation, a bank
+with two or three busy cycles left by its count, and a free bank or one in its last busy cycle by the hold. The
+fill is then the only request, and the round robin grants it.
 
 The requests and the grant that the count reads are kept wires (the ``keep`` attribute) in the patched RTL.
 Synthesis then builds the count and the hold from them, and the ECO stage takes them from the base layout's own
@@ -402,7 +405,7 @@ No fill of any slice bench run loses more than seven cycles running (*Lost cycle
 other banks are never held there.
 
 The scheduler testbench (``tb/llc_scheduler_tb.sv``, added by the testbench patch) drives the scheduler's ports alone,
-with every resource ready, and reads the issue order from the command register. It runs in four ways:
+with every resource ready, and reads the issue order from the command register. It runs in five ways:
 
 .. list-table::
    :header-rows: 1
@@ -426,13 +429,19 @@ with every resource ready, and reads the issue order from the command register. 
      - The FILL passes 41 hits.
      - The count restarts when the slot is ready again, and the FILL passes 16 hits in all, the last 8 after the slot
        is ready again.
+   * - ``+test=alternate``
+     - A FILL for bank 0 behind a read waiting in bank 2's queue, then 40 reads of banks 1 and 2 in turn, one a
+       cycle, and again with the two banks swapped. At the eighth loss the bank granted in the seventh is in its last
+       busy cycle.
+     - The FILL passes 41 hits in both streams.
+     - The FILL passes exactly 8 hits in both streams.
    * - ``+test=two_fills``
      - FILLs for banks 0 and 1 against reads, which the tag partition never sends
      - passes (no assertion)
      - must fail on the assertion ``one_fill``
 
-``make eco-cross`` runs the ``ordering`` run of the slice bench and the ``priority``, ``reset`` and ``slot`` runs of the
-scheduler bench four ways, with the RTL of either revision and the benches built for either revision, each with
+``make eco-cross`` runs the ``ordering`` run of the slice bench and the ``priority``, ``reset``, ``slot`` and
+``alternate`` runs of the scheduler bench four ways, with the RTL of either revision and the benches built for either revision, each with
 ``--coverage-user``:
 
 .. list-table::
@@ -456,7 +465,8 @@ scheduler bench four ways, with the RTL of either revision and the benches built
 
 It then runs ``make eco-assertions``, which shows each assertion of the patched scheduler failing on a bad input:
 ``one_fill`` on the ``two_fills`` run, ``ninth_cycle`` on a scheduler that never holds the other banks, and
-``count_clears`` on one whose count is not cleared by the grant, each with the ``priority`` run.
+``count_clears`` on one whose count is not cleared by the grant, each with the ``priority`` run, and ``ninth_cycle``
+on a scheduler whose hold reaches only a bank at rest, with the ``alternate`` run.
 
 Scan and clock
 --------------

@@ -325,8 +325,8 @@ including a clearing write and a new line in one cycle (*Error log*).
 The counter update stays within one cycle in revision ECO, so back-to-back lookups of one set still issue on
 successive cycles. Change b needs nine states for each bank (no loss, one to eight losses), one more than the
 3-bit count planned for it holds. The eighth loss is therefore taken as the cycle in which the fill acts: the count
-stops at seven, and a fill that loses an eighth cycle holds every other free bank busy for one cycle through its
-busy timer, so that it is the only request in the ninth. Each bank gets a 3-bit count, 12 flops in all. A count per
+stops at seven, and a fill that loses an eighth cycle holds every other bank that would be free in the ninth cycle
+busy for that cycle through its busy timer, so that it is the only request in the ninth. Each bank gets a 3-bit count, 12 flops in all. A count per
 bank, where one shared count would do while one fill waits, keeps the rule correct if the fill sequencing ever lets
 fills of several banks wait together. The request select, the round robin and the grant stay as in the base
 revision, so the top's path from the tag partition's operation port to the command register (98.7 ps of slack in

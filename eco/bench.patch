@@ -39,7 +39,7 @@
      endfunction
 --- /dev/null
 +++ b/tb/llc_scheduler_tb.sv
-@@ -0,0 +1,324 @@
+@@ -0,0 +1,349 @@
 +// Bank scheduler testbench for the fill priority
 +
 +`timescale 1ns/1ps
@@ -233,6 +233,16 @@
 +      offer(OP_READ, 2'(3 - i % 3));
 +  endtask
 +
++  // A FILL for bank 0 arrives behind a read waiting in the queue of bank first, then reads of banks second and first
++  // in turn, one a cycle
++  task automatic fill_against_pair(int reads, logic [1:0] first, logic [1:0] second);
++    offer(OP_READ, first);
++    offer(OP_READ, first);
++    offer(OP_FILL, 2'd0);
++    for (int i = 0; i < reads; i++)
++      offer(OP_READ, i % 2 == 0 ? second : first);
++  endtask
++
 +  task automatic drain();
 +    for (int waited = 0; waited < 400 && (op_kinds.size() > 0 || fill_waiting); waited++)
 +      @(posedge clk);
@@ -339,6 +349,21 @@
 +        if (hits_passed != (ECO ? 16 : 41))
 +          fail($sformatf("fill priority: the FILL of a write miss was issued after %0d hits, expected %0d for the %s revision",
 +                         hits_passed, ECO ? 16 : 41, revision_name));
++      end
++
++      "alternate": begin
++        // Two banks in turn keep a hit ready in every cycle. The bank granted in the seventh lost cycle is in its last
++        // busy cycle when the eighth is lost, and its next read arrives in the ninth, so the hold must reach it.
++        $display("BENCH cycle %0d: FILL against 40 reads of banks 1 and 2 in turn, bank 2 busy at the eighth loss", cycle);
++        fill_against_pair(40, 2'd2, 2'd1);
++        drain();
++        check_priority(40, "banks 2 and 1 in turn");
++
++        $display("BENCH cycle %0d: the same with banks 1 and 2 swapped, bank 1 busy at the eighth loss", cycle);
++        fill_passes = 0;
++        fill_against_pair(40, 2'd1, 2'd2);
++        drain();
++        check_priority(40, "banks 1 and 2 in turn");
 +      end
 +
 +      "two_fills": begin

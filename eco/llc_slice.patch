@@ -36,24 +36,25 @@
      end
    end
  
-@@ -248,6 +258,7 @@
+@@ -248,6 +258,8 @@
      end
  
      // Count down the busy cycles of each bank
-+    // A free bank is held for one cycle after another bank's fill lost its eighth cycle.
++    // After another bank's fill lost its eighth cycle, a bank that would be free in the next cycle is held busy for
++    // that cycle. The hold comes ahead of the count, since a bank in its last busy cycle would otherwise be free.
      always_ff @(posedge clk) begin
        if (!rst_n) begin
          timer[b] <= 2'd0;
-@@ -257,6 +268,8 @@
+@@ -255,6 +267,8 @@
+         timer[b] <= 2'd1;
+       end else if (grant[b]) begin
          timer[b] <= (granted_op == OP_MERGE) ? 2'd3 : 2'd1;
++      end else if (hold_bank[b] && timer[b] <= 2'd1) begin
++        timer[b] <= 2'd1;
        end else if (timer[b] != 2'd0) begin
          timer[b] <= timer[b] - 2'd1;
-+      end else if (hold_bank[b]) begin
-+        timer[b] <= 2'd1;
        end
-     end
-   end
-@@ -273,6 +286,39 @@
+@@ -273,6 +287,39 @@
      end
    end
  

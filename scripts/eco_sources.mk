@@ -58,7 +58,7 @@ metal-sources: $(METAL_SOURCES)/patched
 # after five lost cycles. Every build uses --coverage-user, since Verilator runs a cover's action only then.
 ECO_CROSS := $(BUILD)/eco_cross
 ECO_CROSS_RUNS := ordering
-ECO_SCHEDULER_RUNS := priority reset slot
+ECO_SCHEDULER_RUNS := priority reset slot alternate
 ECO_PAIRS := base-base base-eco eco-base eco-eco
 ECO_COVER := COVER scheduler: core reset with the bank [0-3] fill after five lost cycles
 ECO_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --coverage-user
@@ -116,7 +116,8 @@ $(addprefix eco-cross-,$(ECO_PAIRS)): eco-cross-%: eco-sources
 
 # Assertions of the patched scheduler on bad inputs
 # Two FILLs at once must trip one_fill. A scheduler that never holds the other banks must trip ninth_cycle, and one
-# whose count is not cleared by the grant must trip count_clears.
+# whose count is not cleared by the grant must trip count_clears. A scheduler that holds a bank only when its timer is
+# 0, which is what a hold placed after the count-down does, must trip ninth_cycle when two banks take hits in turn.
 ECO_BAD := $(ECO_CROSS)/assertions
 
 eco-assertions: eco-sources
@@ -125,7 +126,8 @@ eco-assertions: eco-sources
 	@failed=""; \
 	for entry in "two_fills|one_fill|two_fills|" \
 	  "hold_never_set|ninth_cycle|priority|s/assign hold_bank\[b\] = .*/assign hold_bank[b] = 1'b0;/" \
-	  "count_kept|count_clears|priority|s/if (!rst_n || !fill_request\[b\] || grant\[b\]) begin/if (!rst_n || !fill_request[b]) begin/"; do \
+	  "count_kept|count_clears|priority|s/if (!rst_n || !fill_request\[b\] || grant\[b\]) begin/if (!rst_n || !fill_request[b]) begin/" \
+	  "hold_after_count|ninth_cycle|alternate|s/end else if (hold_bank\[b\] \&\& timer\[b\] <= 2'd1) begin/end else if (hold_bank[b] \&\& timer[b] == 2'd0) begin/"; do \
 	  IFS='|' read -r name label test edit <<< "$$entry"; \
 	  dir=$(ECO_BAD)/$$name; \
 	  mkdir -p $$dir/rtl; \
