@@ -115,8 +115,9 @@ set_input_delay {*}$core_outside -min 0 [get_ports div_phase]
 if {$mode eq "flow"} {
   set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-  # scan_en switches only in scan shift, whose period is eight clk cycles, and sign-off times it there in mode
-  # shift. The flow gives it the same eight launching cycles, with hold kept at the launching edge.
+  # No signed-off mode times scan_en, because func holds it at 0 and shift at 1 by case analysis. It switches only
+  # between shift and capture, so the flow gives it eight launching cycles, a 10 ns shift period, with hold kept at
+  # the launching edge. This bound builds its tree and repairs shift hold; the chip's test timing must cover it.
   set_multicycle_path -setup -start 8 -from [get_ports scan_en]
   set_multicycle_path -hold -start 7 -from [get_ports scan_en]
 }

@@ -227,6 +227,9 @@ Scan
 
 In ``shift``, ``test_mode`` and ``scan_en`` are 1, every clock gate passes the clock, the reset synchronizers'
 outputs are held inactive and ``clk`` runs at 100 MHz (*LLC slice specification*, "Clocks, resets and modes").
+Neither signed-off mode times a change of ``scan_en``, since ``func`` holds it at 0 and ``shift`` at 1. The layout
+gave its buffer tree eight ``clk`` cycles from the east edge, so the chip's test timing must hold ``scan_en`` for
+at least a shift period before the next capture or shift edge.
 The 40 chains have their ports on the east edge. The lengths below were traced in the final netlists
 (*Verification*, "Gate-level scan and reset checks").
 
