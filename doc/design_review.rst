@@ -261,8 +261,8 @@ worked through without finding a fault, and its third column gives the reason.
      - A clean ``make signoff`` with SIGNOFF PASS on every configuration, and changes a and b within their cell limits on the new base.
    * - Core reset alone. ``rst_n`` clears the core synchronizer at once, so ``core_rst_n`` falls at any point of a ``clk_axi`` cycle. In the routed top it reaches ``write_ready``'s D about 717 ps after the synchronizer and ``busy``'s D about 868 ps after it (late arrivals at SS). When it falls within the 150 ps between the two, before the edge that would take a waiting write, it leaves ``write_ready`` low and ``busy`` set (``llc_axi_slave.sv``, ready and busy updates). No response follows, ``busy`` never clears, and the slave takes no access after the core reset until ``rst_axi_n``. Reads hang in the same way through ``axi_arready``.
      - medium
-     - Open. The hazard is in the base RTL of every revision, which is frozen, so it is not fixed in release 1.2. The proposed fix for a later revision is to register ``core_rst_n`` once on ``clk_axi``, without an asynchronous clear, and take ready and ``busy`` from that copy, so that the slave closes one ``clk_axi`` edge later than *Clocks and resets* now states.
-     - An assertion in the slave that ``busy`` implies a ready, a response or an accepted access. A formal run of the slave in which each of the three flops may see the core reset one ``clk_axi`` edge later than the others, seen to fail on the present RTL.
+     - Fixed in every revision. Only the ready flop of the picked access samples ``core_rst_n``, and ``busy`` is set by the handshake that the ready makes, so the slave closes on the same edge as before. The same search found the read data word: its 32 flops each sampled the core reset through the register block's zero gate, so a read could return a mix of 0 and register bits. One flop now samples the reset for the whole word at the handshake.
+     - Assertion ``owes_response`` in the slave (``busy`` implies a response owed). ``make axi-reset-skew``, a proof on the slave and the register block in which every flop that samples the core reset may see its fall one ``clk_axi`` edge late, on its own. ``make axi-reset-skew-fails`` sees it fail on the earlier RTL, on the hang and on the mixed word.
    * - Setup of change c at SS. The load select of the 42 address flops, now driven by ``event_ue`` and the core reset beside them, moves onto the clear term, launched on ``clk_axi`` at the east end and along the north band and timed to the next ``clk`` edge. In the routed top with spares, ``write_now`` and the decoded upper address bits reach the register block at 1,000 to 1,140 ps, and the select root (an AND2 at 176.9, 60.5 um) must switch by about 1,200 ps, because the root and its tree take 382 ps to the D pins (required 1,584 ps). The last AND level, ``error_keep`` and the select need three gates of x1 regular-Vt spares, for an estimated slack of about -20 ps at best and about -100 ps with the late terms not last.
      - medium
      - Feed the latest terms into the last gate and keep the root AND2, and time the patched top before routing. Where it still fails, a two-cycle setup from the slave's access registers to the register block, with its reason (every register write is gated by ``write_now``, which is low in the first ``clk`` cycle of each ``clk_axi`` cycle) and a bench assertion that ``div_phase`` alternates.

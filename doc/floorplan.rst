@@ -264,7 +264,7 @@ handshake and address flops at the east end:
    * - ``llc_slice``
      - ``band``
      - 3
-     - ``u_axi.axi_rdata*``, the slave's read data, on ``clk_axi``, which lands at the hub's top edge
+     - ``u_axi.read_data*``, the slave's read data, on ``clk_axi``, which lands at the hub's top edge
    * - ``llc_slice``
      - ``scheduler``
      - 7

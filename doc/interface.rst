@@ -75,7 +75,10 @@ its input is low. From the first ``clk`` edge at which ``rst_n`` is low, every m
 output is low, and from the next ``clk_axi`` edge the AXI4-Lite slave accepts no address or data (``awready``,
 ``wready`` and ``arready`` are low). A mesh transfer that completes on the edge at which the core reset starts is
 lost. An AXI4-Lite transaction accepted before the core reset started still completes with an OKAY response. If its
-register access falls while the core is in reset, a write has no effect and a read returns 0. From the first
+register access falls while the core is in reset, a write has no effect and a read returns 0. The core reset falls
+at any point of a ``clk_axi`` cycle, so the slave samples it in one flop for each of these decisions: an access is
+either taken and answered or not taken with the slave left free, and a read returns either the whole register word
+or 0. After the core reset, the next access is taken as usual. From the first
 ``clk_axi`` edge at which ``rst_axi_n`` is low, every AXI4-Lite ready and valid output is low. A core reset abandons every outstanding miss: the memory side must be reset with the slice, or drop the fills
 of misses sent before the reset. An eviction whose last word has not been accepted when the core reset starts is
 abandoned too, and the memory side must discard the words of it that it has. A fill whose ID names no miss that is waiting is accepted and dropped. Dirty data

@@ -37,14 +37,17 @@ module llc_axi_slave (
   input  logic [31:0] access_read_data
 );
 
-  logic aw_seen;
-  logic w_seen;
-  logic ar_seen;
-  logic busy;
-  logic prefer_read;
-  logic write_ready;
-  logic pick_write;
-  logic pick_read;
+  logic        aw_seen;
+  logic        w_seen;
+  logic        ar_seen;
+  logic        busy;
+  logic        idle;
+  logic        prefer_read;
+  logic        write_ready;
+  logic        pick_write;
+  logic        pick_read;
+  logic        read_live;
+  logic [31:0] read_data;
 
   // Register every input pin in every cycle
   always_ff @(posedge clk_axi) begin
@@ -61,7 +64,11 @@ module llc_axi_slave (
   // already hold it. Ready needs the core out of reset, and an address and its data together for a write.
   assign pick_write = aw_seen & w_seen & (~ar_seen | ~prefer_read);
   assign pick_read = ar_seen & ~pick_write;
+  assign idle = ~busy & ~write_ready & ~axi_arready;
 
+  // Take an access in the ready flop alone
+  // The core reset asserts at any point of a clk_axi cycle and reaches each flop at its own time. Only the ready
+  // flop of the picked access samples it, and busy follows the handshake, so the two can never disagree.
   always_ff @(posedge clk_axi) begin
     if (!axi_rst_n) begin
       write_ready <= 1'b0;
@@ -69,11 +76,11 @@ module llc_axi_slave (
       busy <= 1'b0;
       prefer_read <= 1'b0;
     end else begin
-      write_ready <= ~busy & core_rst_n & pick_write;
-      axi_arready <= ~busy & core_rst_n & pick_read;
-      if (!busy && core_rst_n && (pick_write || pick_read)) begin
+      write_ready <= idle & core_rst_n & pick_write;
+      axi_arready <= idle & core_rst_n & pick_read;
+      if (write_ready || axi_arready) begin
         busy <= 1'b1;
-        prefer_read <= pick_write;
+        prefer_read <= write_ready;
       end else if ((axi_bvalid && axi_bready) || (axi_rvalid && axi_rready)) begin
         busy <= 1'b0;
       end
@@ -105,13 +112,21 @@ module llc_axi_slave (
     end
   end
 
+  // Return 0 for a read taken with the core in reset
+  // One flop samples the core reset for the whole word, so that its 32 bits can't see the reset at different edges.
   always_ff @(posedge clk_axi) begin
     if (axi_arready) begin
-      axi_rdata <= access_read_data;
+      read_data <= access_read_data;
+      read_live <= core_rst_n;
     end
   end
 
+  assign axi_rdata = read_live ? read_data : 32'd0;
+
   assign axi_bresp = 2'b00;
   assign axi_rresp = 2'b00;
+
+  // Check that a busy slave owes a response
+  owes_response: assert property (@(posedge clk_axi) disable iff (!axi_rst_n) busy |-> axi_bvalid || axi_rvalid);
 
 endmodule

@@ -199,6 +199,6 @@ module llc_registers
     endcase
   end
 
-  assign access_read_data = rst_n ? read_word : 32'd0;
+  assign access_read_data = read_word;
 
 endmodule

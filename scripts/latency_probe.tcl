@@ -17,7 +17,7 @@ if {[info exists ::env(FAST_LIB_FILES)]} {
   set corner {-corner fast}
 }
 
-foreach {register pin} {u_axi.axi_rdata[22]$_DFFE_PP_ D u_divider.gate_enable$_DFF_P_ D} {
+foreach {register pin} {u_axi.read_data[22]$_DFFE_PP_ D u_divider.gate_enable$_DFF_P_ D} {
   set pins [get_pins "$register/$pin"]
   if {[llength $pins] != 1} {
     error "latency_probe: no pin $register/$pin in the top's final layout"

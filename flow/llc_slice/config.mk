@@ -23,7 +23,7 @@ llc_slice_floorplan := CHANNEL=10 TAG_CHANNEL=12 MAX_CHANNEL=12 KEEPOUT=2 BAND=1
 # a register decode starts, and the band cluster at the read data. A signal from the east end to the registers
 # block runs about 500 um, and the axi cluster halfway gives it a repeater. The scheduler and the hub's port
 # registers and return path get the others. A third of the top's cells are flops, so each group has two.
-llc_slice_spares := SPARE_FLAVOUR=R SPARE_CLUSTERS="registers:8:u_registers.* axi:4:u_axi.* band:3:u_axi.axi_rdata* \
+llc_slice_spares := SPARE_FLAVOUR=R SPARE_CLUSTERS="registers:8:u_registers.* axi:4:u_axi.* band:3:u_axi.read_data* \
   scheduler:7:u_scheduler.* hub:5:u_request.*+u_miss.*+u_return.* \
   address:2:u_axi.*_seen*+u_axi.busy*+u_axi.prefer_read*+u_axi.write_ready*+u_axi.axi_?valid*+u_axi.axi_arready*+u_axi.*_address*" \
   SPARE_MIX="NAND2x1:2 NOR2x1:2 INVx2:2 AOI21x1:1 OAI21x1:1 AOI22x1:1 OAI22x1:1 XOR2x1:1 BUFx2:1 BUFx4:1 TIEHIx1:1 \
