@@ -462,6 +462,59 @@ passed too, with 7 in ``ordering``, 1 in both ``random`` runs and in ``reset_mid
 In the fill against streams, the paired stream released after 2 or 7 requests gives 7 and the alternating stream
 released after 5 gives 6. The other 13 passes give 0 to 4, in every revision alike.
 
+Core reset at the AXI4-Lite slave
+---------------------------------
+
+``make axi-reset-skew`` proves the AXI4-Lite slave and the register block, wired as in the top, against a core
+reset that reaches each flop at its own time. The RTL is flattened to single-bit gates, and every flop bit whose next
+state depends on ``core_rst_n`` gets its own copy of that logic, fed by its own copy of the reset. At a fall each copy
+may see the reset at that ``clk_axi`` edge or at the next, independently of every other bit. A rise is timed on
+``clk``, so every bit sees it at the same edge. In the mended RTL 347 of 442 flop bits sample the reset in this way:
+``write_ready``, ``axi_arready`` and ``read_live`` in the slave and 344 register bits.
+
+The model has one clock. The register block meets the slave only through the access signals, which change on
+``clk_axi`` edges and are written on the ``clk`` edge that is also one. A register that sees the reset at the
+``clk`` edge between two ``clk_axi`` edges is covered, because the same fall reaches ``read_live`` by the next
+``clk_axi`` edge, as long as the reset's arrival times spread by less than a ``clk`` period. The master keeps the
+AXI4-Lite rules, ``rst_axi_n`` is applied in the first cycle only, and the core reset is free in every cycle.
+
+Each property is proved on its own by PDR, with a time limit, and an undecided property fails the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Holds that
+   * - ``owes_response``
+     - a busy slave owes a response (the slave's own assertion, stated again in the harness, since the proof's
+       front end does not read it)
+   * - ``write_pair``, ``one_at_a_time``
+     - a write address is taken with its data, and one transaction at a time
+   * - ``write_response_owed``, ``write_response_given``, ``read_response_owed``, ``read_response_given``
+     - every accepted access gets exactly one response, and no response comes without one
+   * - ``read_data_held``, ``response_okay``
+     - read data stay still while the response waits, and every response is OKAY
+   * - ``accept_bound``
+     - with ``bready`` and ``rready`` high and the core out of reset, an access waits at most 5 cycles (4 fails)
+   * - ``config_word``, ``config_value``
+     - a read of CONFIG returns 0 or its whole value, and its value when taken out of reset
+   * - ``read_in_reset_zero``, ``ready_in_reset``
+     - once the reset has reached every flop, a read returns 0 and no ready rises
+
+``make axi-reset-skew-fails`` runs the same proof on the slave and register block as they were before the mend
+(``tests/cases/axi_reset_skew_bad``). They must fail on ``accept_bound`` (the hang) and ``config_word`` (a read word
+of mixed 0 and register bits), and with the reset reaching every flop at the same edge both must be proved, so the
+failures come from the skew. Three one-line mutants of the mended slave must fail on the property named beside
+each (``tests/cases/axi_reset_skew_mutants``). In the first run, on the mended RTL all 14 properties were proved in
+about 4 s. The frozen RTL failed 12 of them, among them the two expected ones. It could also take a second access
+while a response was owed, or an address without its data, when the ready flop saw the reset late and ``busy`` early.
+
+Not checked by this proof: the mixing of registers other than CONFIG after a core reset of one ``clk_axi`` cycle,
+which is shorter than the minimum length; the rule that a write in reset has no effect; ``rst_axi_n`` in mid-traffic;
+acceptance while the master holds off responses; the divider, the clock gate and the reset synchronizers; and the
+spread of the reset's arrival times in the routed top. The proof runs on the base RTL. With revision C's register
+patch applied it passed once, run by hand.
+
 Design review coverage
 ----------------------
 
