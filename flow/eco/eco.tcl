@@ -101,8 +101,17 @@ foreach entry $eco_flop_clocks {
 }
 
 # Sweep the gates left without a load
+# A new cell whose only load was a swept base gate goes too, so the list is found again by name.
+set new_names [lmap inst $new_cells {$inst getName}]
 set swept [sweep_nets $old_nets]
-puts "eco: $swept gates swept"
+set new_cells {}
+foreach name $new_names {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    lappend new_cells $inst
+  }
+}
+puts "eco: $swept gates swept, [expr {[llength $new_names] - [llength $new_cells]}] of them new"
 
 # Place only the new cells
 # Every cell of the base layout is locked, so the legalizer moves nothing else.
