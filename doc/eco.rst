@@ -584,7 +584,9 @@ stays where it is, and change c is wired from the spare cells that the base revi
    drives a patched net keeps only the load with the least required time, and a spare BUFx4 beside it drives the
    others. A net read more than 150 um from its nearest pin is repeated by a spare buffer beside that pin, where a
    cluster lies near it. Where the wire left is longer than 300 um, the buffer of the cluster nearest the readers
-   within 300 um repeats it again, until the last stage is within 300 um of them.
+   within 300 um repeats it again, until the last stage is within 300 um of them. A stop must bring the wire at
+   least 50 um nearer the readers, and where no cluster within 300 um does, the nearest cluster that does is taken
+   and the stage says so.
 #. Check the patched netlist: the changed endpoints against revision C for every value of their inputs, the other
    endpoints against the layout in eight rounds of random states. The stage stops on any difference.
 #. On the routed database, connect the spares (their inputs come off their ties), cut the old drivers off the

@@ -222,9 +222,9 @@ done in metal alone. They were added after netlist freeze, with the RTL unchange
 level were built and signed off again with them (release 1.2), and the ECO revision was made again on those
 layouts. They sit in clusters beside the logic where late changes fall, about 1.5% of each level's cells. The
 registers block is placed in the hub, next to the event sources that it counts, and the AXI4-Lite slave's flops
-along the north band, so the top's AXI4-Lite registers and slave get four clusters: one in the hub at the
-registers block, one at the slave's read data above the hub, one halfway along the band and one at the slave's
-handshake and address flops at the east end:
+along the north band, so the top's AXI4-Lite registers and slave get five clusters: one in the hub at the
+registers block, one at the slave's read data above the hub, two along the band and one at the slave's handshake
+and address flops at the east end:
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +232,7 @@ handshake and address flops at the east end:
    * - Level
      - Cluster
      - Groups
-     - Placed at the median of the registers
+     - Placed at the median of the registers, or at a given x
    * - ``llc_bank``
      - ``command``
      - 6
@@ -260,11 +260,16 @@ handshake and address flops at the east end:
    * - ``llc_slice``
      - ``axi``
      - 4
-     - ``u_axi.*``, every flop of the AXI4-Lite slave, on ``clk_axi``, in the middle of the north band
+     - ``u_axi.access_write_data*``, the slave's write data, on ``clk_axi``, at their height in the north band and
+       at x = 420 um
    * - ``llc_slice``
      - ``band``
      - 3
      - ``u_axi.read_data*``, the slave's read data, on ``clk_axi``, which lands at the hub's top edge
+   * - ``llc_slice``
+     - ``relay``
+     - 1
+     - the same registers, at x = 620 um
    * - ``llc_slice``
      - ``scheduler``
      - 7
@@ -288,10 +293,13 @@ each cluster of spares in its own colour.
 
 The slave's flops are spread along the north band: its read data at the west end, its write data in the middle,
 and its handshake flops and access addresses from the middle to the east end. A signal from the east end to the
-registers block runs about 500 um, further than one spare buffer can drive within the slew limit at SS, so the
-``axi`` cluster, at the median of all the slave's flops, lies halfway and gives such a signal a repeater, and the
-``address`` cluster starts it where a register decode reads the address bits. Without the ``address`` cluster, the
-spares that read those bits sat 330 um from their flops, and broke the slew limit in revision C.
+registers block runs about 600 um, along the band and down into the hub, and one spare buffer drives at most 300 um
+of it within the slew limit at SS. The ``address`` cluster starts such a signal where a register decode reads the
+address bits, and the ``relay`` and ``axi`` clusters, at x = 620 and 420 um, repeat it so that no stop is more than
+300 um from the next. Without the ``address`` cluster, the spares that read those bits sat 330 um from their flops,
+and broke the slew limit in revision C. With the ``axi`` cluster at the median of all the slave's flops, as it was
+in release 1.2, a later layout put it 160 um from the read data, and the one hop of about 400 um from the east end
+read 455 ps of slew (limit 320 ps).
 
 A group is the smallest set from which a small change can be built. Its mix follows what the levels' netlists are
 made of: complex AND-OR gates, inverters and buffers are most of the logic, a tenth of the bank's cells are the ECC
@@ -303,7 +311,7 @@ share alone. A gate that the nearest cluster lacks is built from NAND2 and INV, 
 
 The cells are added by ``flow/scripts/spares.tcl`` after global placement, from the settings ``SPARE_CLUSTERS``
 and ``SPARE_MIX`` in ``flow/LEVEL/config.mk``. The script finds each cluster's registers by name, lays its groups
-out in rows around their median position, and locks them while incremental placement runs, so legalization only
+out in rows around their median position or the given x, and locks them while incremental placement runs, so legalization only
 moves them to the nearest free sites. ``flow/scripts/spare_ties.tcl`` then ties every data input low, eight
 inputs to a TIELOx1, and marks the spares, the ties and the tie nets dont_touch, so that no repair step removes,
 resizes or buffers them. Outputs stay open. The spares are named ``spare_CLUSTER_N``, their ties

@@ -15,16 +15,18 @@ llc_slice_floorplan := CHANNEL=10 TAG_CHANNEL=12 MAX_CHANNEL=12 KEEPOUT=2 BAND=1
   OUTLINE_LATTICE=1.728 OUTLINE_LATTICE_Y=4.32 DIE_WIDTH=808.704 DIE_HEIGHT=151.2
 
 # Spare cells
-# Twenty-nine groups, about 1.6% of the cells. The registers block sits in the hub beside bank 0, next to the event
+# Thirty groups, about 1.6% of the cells. The registers block sits in the hub beside bank 0, next to the event
 # sources that it counts, and gets its own cluster. The AXI4-Lite slave's flops lie along the north band, its
 # handshake flops and access addresses from the middle to the east end, its write data in the middle and its
 # read-data registers at the west end above the hub, where the register path turns down to the registers block.
-# The axi cluster sits at the median of all of them, the address cluster at the handshake and address flops, where
-# a register decode starts, and the band cluster at the read data. A signal from the east end to the registers
-# block runs about 500 um, and the axi cluster halfway gives it a repeater. The scheduler and the hub's port
+# The address cluster sits at the handshake and address flops, where a register decode starts, and the band
+# cluster at the read data. A signal from the east end to the registers block runs about 600 um along the north
+# band and down into the hub, and one spare buffer drives at most 300 um of it within the slew limit. The axi
+# cluster, at the height of the write data, and a one-group relay cluster therefore stand at x = 420 and 620 um, so
+# that no stop is more than 300 um from the next. The scheduler and the hub's port
 # registers and return path get the others. A third of the top's cells are flops, so each group has two.
-llc_slice_spares := SPARE_FLAVOUR=R SPARE_CLUSTERS="registers:8:u_registers.* axi:4:u_axi.* band:3:u_axi.read_data* \
-  scheduler:7:u_scheduler.* hub:5:u_request.*+u_miss.*+u_return.* \
+llc_slice_spares := SPARE_FLAVOUR=R SPARE_CLUSTERS="registers:8:u_registers.* axi:4:u_axi.access_write_data*:420 band:3:u_axi.read_data* \
+  relay:1:u_axi.access_write_data*:620 scheduler:7:u_scheduler.* hub:5:u_request.*+u_miss.*+u_return.* \
   address:2:u_axi.*_seen*+u_axi.busy*+u_axi.prefer_read*+u_axi.write_ready*+u_axi.axi_?valid*+u_axi.axi_arready*+u_axi.*_address*" \
   SPARE_MIX="NAND2x1:2 NOR2x1:2 INVx2:2 AOI21x1:1 OAI21x1:1 AOI22x1:1 OAI22x1:1 XOR2x1:1 BUFx2:1 BUFx4:1 TIEHIx1:1 \
   TIELOx1:1 SDFHx1:2"

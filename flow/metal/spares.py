@@ -344,17 +344,27 @@ def main():
             stages = [buffer]
             place = spares[buffer]["place"]
             while length(place, centre_readers) > args.longest_hop * 1000:
+                # A hop must take the wire at least 50 um nearer the readers, or it only adds a weaker stage
                 ahead = [s for s in spares if spares[s]["free"] and spares[s]["master"] in args.repeaters
-                         and s not in taken and length(place, spares[s]["place"]) <= args.longest_hop * 1000
-                         and length(spares[s]["place"], centre_readers) < length(place, centre_readers)]
+                         and s not in taken and length(spares[s]["place"], centre_readers)
+                         < length(place, centre_readers) - 50000]
+                within = [s for s in ahead if length(place, spares[s]["place"]) <= args.longest_hop * 1000]
                 if not ahead:
-                    say(f"{net}: no spare buffer within {args.longest_hop:.0f} um on the way, "
+                    say(f"{net}: no spare buffer on the way, "
                         f"{length(place, centre_readers) / 1000:.0f} um left on one buffer")
                     break
-                # Take the cluster nearest the readers, and its strongest buffer
-                hop = min(ahead, key=lambda s: (length(spares[s]["place"], centre_readers) // 50000,
-                                                args.repeaters.index(spares[s]["master"]),
-                                                length(spares[s]["place"], centre_readers), s))
+                if within:
+                    # Take the cluster nearest the readers, and its strongest buffer
+                    hop = min(within, key=lambda s: (length(spares[s]["place"], centre_readers) // 50000,
+                                                     args.repeaters.index(spares[s]["master"]),
+                                                     length(spares[s]["place"], centre_readers), s))
+                else:
+                    # Take the nearest cluster ahead, even beyond one hop, and its strongest buffer
+                    hop = min(ahead, key=lambda s: (length(place, spares[s]["place"]) // 50000,
+                                                    args.repeaters.index(spares[s]["master"]),
+                                                    length(place, spares[s]["place"]), s))
+                    say(f"{net}: no spare buffer within {args.longest_hop:.0f} um on the way, the next is "
+                        f"{length(place, spares[hop]['place']) / 1000:.0f} um on")
                 taken.add(hop)
                 stages.append(hop)
                 place = spares[hop]["place"]

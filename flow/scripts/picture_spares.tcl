@@ -16,8 +16,8 @@ proc microns {value} {
 
 # Colour each cluster's spares and ties
 # The numbers are the viewer's highlight groups, in the order of SPARE_CLUSTERS: red, yellow, cyan, dark green,
-# green and the group 3 colour. The partitions are filled in blue.
-set colours {4 1 2 5 0 3}
+# green, the group 3 colour and the group 6 colour. The partitions are filled in blue.
+set colours {4 1 2 5 0 3 6}
 set clusters {}
 foreach entry $::env(SPARE_CLUSTERS) {
   lappend clusters [lindex [split $entry :] 0]

@@ -2,6 +2,8 @@
 
 # Settings
 # SPARE_CLUSTERS lists NAME:GROUPS:PATTERNS, the patterns (joined by +) being the names of the registers that the cluster serves.
+# An optional fourth field, X in um, places the cluster at that x instead of its registers' median, for a cluster
+# that must stand at a given point of a long route.
 # SPARE_MIX lists MASTER:COUNT for one group, and every master takes the flavour SPARE_FLAVOUR.
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -75,8 +77,11 @@ set scan_enable [spare_port_net $block scan_en]
 set core [$block getCoreArea]
 set total 0
 foreach cluster $::env(SPARE_CLUSTERS) {
-  lassign [split $cluster :] name groups patterns
+  lassign [split $cluster :] name groups patterns place_x
   lassign [spare_centre $block [split $patterns +]] centre_x centre_y registers clock_net
+  if {$place_x ne ""} {
+    set centre_x [ord::microns_to_dbu $place_x]
+  }
 
   # Lay the cluster out in rows around its centre
   set cells {}
@@ -105,9 +110,9 @@ foreach cluster $::env(SPARE_CLUSTERS) {
     }
     incr index
   }
-  puts [format "spares: %s, %d cells in %d groups at (%.1f, %.1f) um, the median of %d registers, clock %s" \
-    $name $index $groups [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y] $registers \
-    [$clock_net getName]]
+  puts [format "spares: %s, %d cells in %d groups at (%.1f, %.1f) um, %s of %d registers, clock %s" \
+    $name $index $groups [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y] \
+    [expr {$place_x eq "" ? "the median" : "the given x and the median y"}] $registers [$clock_net getName]]
   incr total $index
 }
 puts "spares: $total cells"
