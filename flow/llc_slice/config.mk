@@ -48,12 +48,13 @@ llc_slice_cts := CLOCK_BUFFER=BUFx12f_ASAP7_75t_SL MAX_SKEW=30 MAX_CLOCK_SLEW=50
   HOLD_CELLS="HB*xp67_ASAP7_75t_R" ESTIMATE_RULES=1 HOLD_PAD_MISSED_ONLY=1
 
 # Routing
-# Hold is repaired to 15 ps on the global routes, since the mesh inputs' hold read 9 ps less on the extracted
-# detailed routes than on the global routes (run spare-top-1, mesh_fill_data into u_fill.beat_data). Design repair
+# Hold is repaired to 25 ps on the global routes, since the extracted detailed routes read it 9 ps less on the mesh
+# inputs (run spare-top-1, mesh_fill_data into u_fill.beat_data) and 17 ps less on bank 0's return bus into
+# u_return.line_data (run mend-slack-1, -2.1 ps in sign-off after a 15 ps repair). Design repair
 # on the global routes keeps to the limits alone and adds no buffers against crosstalk, which no limit asks for
 # and which no level analyses. The top places no via within the half micron of each partition's
 # edge that its abstract draws exactly, since the abstract holds the partition's metal there but not its vias.
-llc_slice_route := ROUTE_ADJUSTMENTS="M2-M7 0.25" SETUP_MARGIN=10 HOLD_MARGIN=15 ROUTE_MAX_MISS=25 \
+llc_slice_route := ROUTE_ADJUSTMENTS="M2-M7 0.25" SETUP_MARGIN=10 HOLD_MARGIN=25 ROUTE_MAX_MISS=25 \
   SCAN_ENABLE_SLEW_MARGIN=10 SCAN_ENABLE_HOLD=cells TEST_CONTROL_TREES="scan_en test_mode" \
   HOLD_CELLS="HB*xp67_ASAP7_75t_R" ESTIMATE_RULES=1 HOLD_PAD_MISSED_ONLY=1 \
   CROSSTALK_REPAIR=0 \
