@@ -501,13 +501,13 @@ built did (run eco-10 in ``runs/eco_layout.rst``).
    * - ``llc_tag`` (change a)
      - about 10 added (one gate for each way and the opcode decode), up to 30 with repair buffers
      - 200 added or resized, 400 moved
-     - 65 added (42 copied gates, 22 inverters, 1 repair buffer), 7 removed, none resized or moved
+     - 69 added, 7 removed, none resized or moved (run mend-1)
    * - ``llc_slice`` (change b)
      - about 110 added (16 flops, about 60 gates of counts and request select, repair buffers)
      - 200 added or resized, 400 moved
-     - 177 added (12 flops, 132 copied gates, 12 inverters, 21 slew buffers), 21 removed, none resized or moved
+     - 127 added, 6 removed, none resized or moved (run mend-1)
 
-The top's patch copies more gates than the estimate because the base layout holds the fill requests of only one
+The top's patch copies more gates than the estimate (118 new cells before repair in run mend-1) because the base layout holds the fill requests of only one
 bank in a form that the count can read, so the copied cone rebuilds the others from the bank queues' heads and the
 resource checks. Both ECO stages hold every net of the base layout that no new cell touches as don't-touch through
 repair, so design repair does not rework nets elsewhere, and repair for hold aims just under zero, so it pads no
@@ -614,8 +614,8 @@ and ``make handoff`` hands it off with its patch and scripts.
 The cone on the ECO top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-On the ECO top of release 1.2 (run metal-19, on the ECO revision of spare-9), the stage found the 43 registers of
-the error log and chose these sites:
+On the ECO top built with the AXI4-Lite slave's reset mend and the mended hold of change b (run mend-1), the stage
+found the 43 registers of the error log and chose these sites:
 
 .. list-table::
    :header-rows: 1
@@ -623,28 +623,26 @@ the error log and chose these sites:
    * - Site
      - New function
      - Endpoints
-   * - the A pin of the AND2 at the root of the address flops' load select (``_29476_``), moved to a new net
+   * - ``net677``, the address flops' load select (the root NAND2 and the B2 pins of 45 address multiplexers), new
+       driver
      - the select of revision C
-     - 36 address flops
-   * - the B2 pins of six address multiplexers that read ``event_ue`` directly, moved to the same net
-     - the select of revision C
-     - 6 address flops
-   * - VALID's input, new driver
+     - 42 address flops
+   * - VALID's input (``_24791_``), new driver
      - VALID's next state of revision C
      - ``error_valid``
+   * - ``_19021_`` and ``_19022_`` in the logic of UE_COUNT's two low bits, which the new select would change, new
+       drivers
+     - their function in revision ECO
+     - ``ue_count[0]``, ``ue_count[1]``
 
-The clearing write's decode is an AND term of 14 inputs. Ten come from eight layout nets within 36 um of the
-register block: a buffered copy of ``write_now`` and copies of the low address bits, of strobe 3 and of data bit 31.
-Address bits 6 to 9 reach nothing near the register block: every other register write needs them all clear, while
-ERR_ADDR_HI has bit 6 set, and the routed top carries only the clear condition. They are combined into one far term
-in the ``address`` cluster, which placement put beside their flops (x = 636 to 641 um), by two NAND2, a NOR2 and an
-inverter.
-The cone's timing puts the far term at the register block at 1,101 ps.
+The clearing write's decode is an AND term of 14 inputs. Ten come from eight layout nets near the register block.
+Address bits 6 to 9 reach nothing near it, since their flops sit at the east end (x = 790 um), so they are combined
+there into one far term in the ``address`` cluster, by two NAND2, a NOR2 and an inverter. The cone's timing puts the
+far term at the register block at 1,215 ps.
 
-The far term travels 495 um west to the register block. A spare BUFx4 of the ``address`` cluster drives it 248 um to
-the ``axi`` cluster in the middle of the north band, where a second BUFx4 drives it the 257 um to the ``band``
-cluster. The select root's OAI21 drives only the root's pin and a spare BUFx4, which takes the six multiplexer pins,
-since they need the select later.
+The far term travels 603 um west to the register block, through a spare BUFx4 in each of the ``address``, ``relay``
+and ``axi`` clusters, with hops of 228, 202 and 279 um (*Floorplan*, "Spare cells"). The unit-drive spares that drive
+the select and ``_19021_`` keep only their most critical load, and a spare BUFx4 beside each takes the others.
 
 .. list-table::
    :header-rows: 1
@@ -652,29 +650,28 @@ since they need the select later.
    * - Cluster
      - Spares used
    * - ``band``
-     - 4 NAND2x1, 3 NOR2x1, 2 INVx2, 2 AOI21x1 and 2 OAI21x1 for the cone, 1 BUFx4 for the multiplexer pins
-   * - ``axi``
-     - 1 BUFx4, the far term's second repeater
+     - 3 NAND2x1, 5 NOR2x1, 5 INVx2, 3 OAI21x1, 1 AOI21x1 and 1 AOI22x1 for the cone, 1 BUFx4 for the select's
+       multiplexer pins
+   * - ``registers``
+     - 2 OAI21x1, 1 AOI21x1 and 1 INVx2 for the cone, 1 BUFx4 for the other load of ``_19021_``
+   * - ``relay``, ``axi``
+     - 1 BUFx4 each, the far term's second and third repeaters
    * - ``address``
      - 2 NAND2x1, 1 NOR2x1 and 1 INVx2 for the far term, 1 BUFx4 that drives it west
 
-Every gate found a spare in the cluster nearest it. The 20 spares are listed in
+Every gate found a spare in the cluster nearest it. The 31 spares are listed in
 ``build/llc_slice_metal/metal_spares_used.txt`` and in the spare report, with their places.
-
-An earlier layout had no ``address`` cluster. There the far term was built in the ``axi`` cluster, whose spares read
-address bits 6 to 9 on new branches of 204 to 269 um from their flops, and sign-off read 0.337 ns of slew at the end
-of two of them, against the limit of 0.32 ns (run so-metal-4). With the ``axi`` cluster moved to the east end alone
-(run metal-18), the far term's one buffer drove 496 um, and the flow read 0.487 ns at its load. The ``address``
-cluster at the flops and the repeater halfway (spare-9, metal-19) meet the limit at every pin.
 
 Nets and layers
 ~~~~~~~~~~~~~~~
 
-The 49 nets whose pins change are rerouted, and no other: 1 net with a spare as its new driver (VALID's input), 1 net
-that loses the select root's pin and the six multiplexer pins (``event_ue``), 14 nets that spares read, 14 spare
-ties whose loads were taken, and 19 new nets among the spares, onto the moved pins and through the two repeaters.
-Each is taken up whole and routed again, so together they draw on M1 to M7 and V1 to V6. Only V0, V7 to V9, M8 and
-M9 keep every shape, which is what the frozen table asks.
+The 67 nets whose pins change are rerouted, and no other: 4 nets with a spare as their new driver, 17 nets that
+spares read, 19 spare ties whose loads were taken, 2 nets that take the moved pins of a split driver, and 25 new
+nets among the spares and through the three repeaters. That is more than the goal of at most 50, which the stage's
+count of 49 on the ECO top of release 1.2 set, and the miss stands in ``signoff/pending``. The new synthesis of the
+register block leaves change c two patched nets for UE_COUNT and a wider cone than on that top. Each net is taken up
+whole and routed again, so together they draw on M1 to M7 and V1 to V6. Only V0, V7 to V9, M8 and M9 keep every
+shape, which is what the frozen table asks.
 
 Timing
 ~~~~~~
@@ -686,22 +683,21 @@ Timing
      - Revision ECO, setup / hold (ps)
      - Revision C, setup / hold (ps)
    * - func, slow
-     - 17.1 / 26.8
-     - 17.1 / 27.1
+     - 57.0 / 33.0
+     - 57.0 / 33.1
    * - func, fast
-     - 385.8 / 11.5
-     - 385.8 / 11.5
+     - 416.4 / 14.3
+     - 416.8 / 14.3
    * - shift, slow
-     - 996.5 / 26.8
-     - 996.5 / 27.1
+     - 740.5 / 33.0
+     - 740.3 / 33.1
    * - shift, fast
-     - 1121.2 / 11.5
-     - 1121.2 / 11.5
+     - 1007.4 / 14.3
+     - 1007.3 / 14.3
 
-These are the stages' own final timing of runs spare-eco-3 and metal-19. The worst setup path of both revisions is
-change b's, from the tag partition's ``op_kind`` into ``u_scheduler.cmd_flip_b[9]``. Sign-off reads both layouts
-better than the stages' own timing: setup +40.5 ps and hold +6.4 ps on revision ECO, +40.7 ps and +5.9 ps on
-revision C, and no pin over the slew limit (run chk-9).
+These are the stages' own final timing in run mend-1. The worst setup path of both revisions is change b's, from
+the tag partition into ``u_scheduler.timer[0][0]``. Sign-off reads setup +74.1 ps and hold +14.1 ps on revision ECO, and +52.3 ps and +14.0 ps
+on revision C, with no pin over the slew limit (run mend-1).
 
 Sign-off
 --------

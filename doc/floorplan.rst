@@ -180,7 +180,7 @@ between them and the feed points.
 .. image:: images/llc_slice_grid.png
    :width: 100%
 
-The picture shows 60 x 40 um of the signed-off layout of run fix-1 at the north end of the channel between
+The picture shows 60 x 40 um of the signed-off layout of run mend-1 at the north end of the channel between
 ``u_bank0`` and ``u_bank1`` (``make llc_slice-grid-picture``). The top's M7 straps cross the banks' own M6 straps,
 and the M6 to M7 vias at the crossings of each net, drawn in yellow, are the partitions' feed points.
 
@@ -287,7 +287,7 @@ and address flops at the east end:
 .. image:: images/llc_slice_spares.png
    :width: 100%
 
-The picture shows the top west of x = 700 um, from run spare-9 (``make llc_slice-spare-picture``, which writes it
+The picture shows the top west of x = 700 um, from run mend-1 (``make llc_slice-spare-picture``, which writes it
 to ``build/llc_slice/images/spares.png``): the tag partition and the banks in blue, the hub's cells in grey, and
 each cluster of spares in its own colour.
 

@@ -376,8 +376,8 @@ partition's timing model gives the latency of its own tree at its ``clk`` pin (1
 for the bank), and the tree builder counts that latency, so each partition's ``clk`` pin is reached that much
 earlier than the top's registers. Routing runs on M2 to M7.
 
-The top's hold repair differs from a partition's in three settings of its clock tree and routing stages, which
-keep its hold cells down (see the specification's clock tree budget of the top for why every mesh input needs
+The top's hold repair differs from a partition's in four settings of its clock tree and routing stages, three of
+which keep its hold cells down (see the specification's clock tree budget of the top for why every mesh input needs
 delay):
 
 .. list-table::
@@ -396,6 +396,11 @@ delay):
    * - ``HOLD_PAD_MISSED_ONLY`` (cts, route)
      - 1 has hold repair pad only the ends that miss its margin, through the tool hook ``open``
      - 1
+   * - ``HOLD_MARGIN`` (route)
+     - hold slack that repair aims for on the global routes, in ps. The extracted routes read bank 0's return bus
+       into the top 17 ps worse, and 15 ps left 2.1 ps of hold missing in sign-off. At 25 ps the top carries 6,491
+       hold cells (run mend-1).
+     - 25
 
 At the top, ``test_mode`` gets the scan enable's treatment as well (``TEST_CONTROL_TREES``). Case analysis holds
 it in every mode, so the repairs would otherwise see a slew of a few picoseconds on its nets and size its cells for

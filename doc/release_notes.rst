@@ -1,6 +1,33 @@
 Release notes
 =============
 
+Changes after release 1.2
+-------------------------
+
+These changes are on the main line and are not yet a release. They mend two faults in the RTL and rebuild and sign
+off the three tops. The partitions are those of release 1.2.
+
+* The AXI4-Lite slave no longer hangs after a core reset alone. Its ready flop alone samples the core reset, and
+  ``busy`` follows the handshake, so a core reset that falls at any point of a ``clk_axi`` cycle either lets an
+  access be taken and answered or leaves it waiting with the slave free. A read takes its zero for the core reset
+  from one flop for the whole word. This is in every revision (*Interface of the LLC slice*, "Clocks and resets").
+* Change b holds a bank that is in its last busy cycle too, so that a fill that has lost eight cycles running is
+  written in the ninth even where the bank granted in the seventh has another hit ready (*ECO revision*,
+  "Change b"). This is in revisions ECO and C.
+* The top's ``axi`` spare cluster and a new ``relay`` cluster stand at fixed points of the north band, so that a net
+  that revision C carries from the east end finds a spare buffer every 300 um at most. The top now has 510 spares
+  and 115 tie cells.
+* The top's route stage repairs hold to 25 ps on the global routes, against 15 ps before.
+* The constraints no longer claim that sign-off times ``scan_en`` in scan shift. No signed-off mode times a change
+  of ``scan_en``, and *Integration notes* says so.
+* *Interface of the LLC slice* corrects or completes seven statements on ECC correction, the request rate, data
+  counts, fill entries, fill beats, error injection and address bits 1:0.
+
+Run mend-1 built the three tops at commit ed634cb and signed them off: SIGNOFF PASS on ``llc_slice`` (setup
++91.4 ps, hold +15.5 ps) and ``llc_slice_eco`` (+74.1 ps and +14.1 ps, 127 cells added, 6 removed), and SIGNOFF
+OPEN on ``llc_slice_metal`` (+52.3 ps and +14.0 ps), whose 67 rerouted nets are over its goal of 50. The top's
+wider hold repair padded it to 6,491 hold cells and 35,709 placed cells. No release run was made of these layouts.
+
 Release 1.2
 -----------
 
@@ -53,7 +80,10 @@ Known limitations
 * The SRAMs have typical-only timing views, so every figure on a path through an SRAM is an estimate, and so are
   the power and the drop.
 * The core reset alone, in the 150 ps between its arrivals at two of the AXI4-Lite slave's flops, can leave the
-  slave busy with no ready. The hazard is in the frozen base RTL.
+  slave busy with no ready. The hazard is in the frozen base RTL. It is mended after the release.
+* Found after the release: in revisions ECO and C a fill can lose its ninth cycle, and every later one, where hits
+  alternate between two banks and the bank granted in the seventh lost cycle has another hit ready. It is mended
+  after the release.
 * The lost-cycle bound of seven is measured at the slice's ports, not derived, and sign-off's own bench runs leave
   the checker out.
 

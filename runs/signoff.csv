@@ -19,57 +19,57 @@ llc_slice,bench_hit_gbps,25.6
 llc_slice,bench_hit_latency_cycles,9
 llc_slice,bench_hit_window_end_ns,3871
 llc_slice,bench_hit_window_start_ns,3231
-llc_slice,cell_area_um2,5507.36
+llc_slice,cell_area_um2,5896.87
 llc_slice,core_area_um2,122276
 llc_slice,die_area_um2,122276
 llc_slice,excepted_endpoints,176
 llc_slice,exceptions,10
-llc_slice,hold_slack_ns,0.00643
+llc_slice,hold_slack_ns,0.015526
 llc_slice,max_delays_ns,1.25
 llc_slice,multicycles,15
 llc_slice,period_ns,1.25
-llc_slice,power_mw,150.063
-llc_slice,setup_slack_ns,0.043737
-llc_slice,synth_cells,20604
-llc_slice,timed_endpoints,44049
-llc_slice,wire_length_um,568731
+llc_slice,power_mw,150.347
+llc_slice,setup_slack_ns,0.091412
+llc_slice,synth_cells,20586
+llc_slice,timed_endpoints,44057
+llc_slice,wire_length_um,570558
 llc_slice_eco,bench_hit_gbps,25.6
 llc_slice_eco,bench_hit_latency_cycles,9
 llc_slice_eco,bench_hit_window_end_ns,3871
 llc_slice_eco,bench_hit_window_start_ns,3231
-llc_slice_eco,cell_area_um2,5519.22
+llc_slice_eco,cell_area_um2,5911.3
 llc_slice_eco,core_area_um2,122276
 llc_slice_eco,die_area_um2,122276
-llc_slice_eco,eco_cells_changed,100
+llc_slice_eco,eco_cells_changed,127
 llc_slice_eco,excepted_endpoints,176
 llc_slice_eco,exceptions,10
-llc_slice_eco,hold_slack_ns,0.006426
+llc_slice_eco,hold_slack_ns,0.014061
 llc_slice_eco,max_delays_ns,1.25
 llc_slice_eco,multicycles,15
 llc_slice_eco,period_ns,1.25
-llc_slice_eco,power_mw,150.107
-llc_slice_eco,setup_slack_ns,0.040467
-llc_slice_eco,synth_cells,20643
-llc_slice_eco,timed_endpoints,44097
-llc_slice_eco,wire_length_um,571424
+llc_slice_eco,power_mw,150.397
+llc_slice_eco,setup_slack_ns,0.074052
+llc_slice_eco,synth_cells,20672
+llc_slice_eco,timed_endpoints,44105
+llc_slice_eco,wire_length_um,574546
 llc_slice_metal,bench_hit_gbps,25.6
 llc_slice_metal,bench_hit_latency_cycles,9
 llc_slice_metal,bench_hit_window_end_ns,3871
 llc_slice_metal,bench_hit_window_start_ns,3231
-llc_slice_metal,cell_area_um2,5519.22
+llc_slice_metal,cell_area_um2,5911.3
 llc_slice_metal,core_area_um2,122276
 llc_slice_metal,die_area_um2,122276
 llc_slice_metal,excepted_endpoints,176
 llc_slice_metal,exceptions,10
-llc_slice_metal,hold_slack_ns,0.005929
+llc_slice_metal,hold_slack_ns,0.014043
 llc_slice_metal,max_delays_ns,1.25
 llc_slice_metal,multicycles,15
 llc_slice_metal,period_ns,1.25
-llc_slice_metal,power_mw,150.107
-llc_slice_metal,setup_slack_ns,0.040673
-llc_slice_metal,synth_cells,20953
-llc_slice_metal,timed_endpoints,44097
-llc_slice_metal,wire_length_um,572316
+llc_slice_metal,power_mw,150.398
+llc_slice_metal,setup_slack_ns,0.052327
+llc_slice_metal,synth_cells,20630
+llc_slice_metal,timed_endpoints,44105
+llc_slice_metal,wire_length_um,575902
 llc_tag,bench_hit_gbps,25.6
 llc_tag,bench_hit_latency_cycles,9
 llc_tag,bench_hit_window_end_ns,3871
