@@ -110,8 +110,8 @@ run with ``--record``, one at a time at ``-j 8``, which renewed its rows of ``ru
 Every own script passed on these layouts (``runs/excerpts/mend-1_scripts.txt``): scan shift through all 40 chains of
 each revision, the four-state reset check, flat timing (setup +49.5 ps, hold +9.8 ps), the final-layout checks
 (revision C with its 31 spares) and each script's failing input. The top's spare picture and routed picture in the
-documents are of these layouts. CI passed 28 of 28 steps on ed634cb (run ci-11, 1,450 s of steps) and on 562c52c
-(run ci-10).
+documents are of these layouts. CI passed 28 of 28 steps on ed634cb (run ci-11, 1,450 s of steps), on 562c52c
+(run ci-10) and on ae8b8a8, the commit of this record (run ci-12, 1,339 s).
 
 Not run or not met
 ------------------
